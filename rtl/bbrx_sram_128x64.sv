@@ -1,0 +1,29 @@
+// ==========================================================================
+// bbrx_sram_128x64.sv
+// 128 x 64 register-file macro wrapper, one read and one write port
+// ==========================================================================
+
+module bbrx_sram_128x64 (
+  input  logic        clk,
+  input  logic        wr_en,
+  input  logic [6:0]  wr_addr,
+  input  logic [63:0] wr_data,
+  input  logic        rd_en,
+  input  logic [6:0]  rd_addr,
+  output logic [63:0] rd_data
+);
+
+  // Full-word writes only, so the bit mask is tied high
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (wr_en),
+    .waddr_in  (wr_addr),
+    .wdata_in  (wr_data),
+    .wmask_in  ({64{1'b1}}),
+    .ren_in    (rd_en),
+    .raddr_in  (rd_addr),
+    .rdata_out (rd_data)
+  );
+
+endmodule

@@ -1,0 +1,25 @@
+// ==========================================================================
+// bbrx_sync.sv
+// Two-flop synchronizer for single-bit or Gray-coded signals
+// ==========================================================================
+
+module bbrx_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // No reset on the stages: a reset would gate the first stage's input
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
