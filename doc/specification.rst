@@ -359,15 +359,17 @@ last coded bit of a codeword to the cycle in which the first information bit
 of that codeword is in the ``dec_data`` port register. Its budget is set out
 below.
 
-==============================================  ======
-Item                                            Cycles
-==============================================  ======
-Bank swap                                       1
-Decoder load                                    1
-12 iterations of 2 layers (rate 1/2, R = 4)     24
-Packer to the port register                     2
-Total (limit 28)                                28
-==============================================  ======
+=================================================  ======
+Item                                               Cycles
+=================================================  ======
+Bank swap, in the cycle that takes the last bit    1
+Decoder load                                       1
+12 iterations of 2 layers (rate 1/2, R = 4)        24
+Packer to the port register                        2
+Total (limit 28)                                   28
+=================================================  ======
+
+The latency is therefore four cycles plus the decoder's layer cycles.
 
 A first information bit that completes a word begun by the previous codeword
 counts when that word reaches the port register.
@@ -383,8 +385,8 @@ with ``dec_abort`` = 1 and ``dec_valid`` = 0.
 A frame is aborted when the read side of the elastic buffer sees the write
 side in reset, or when no group arrives for 64 core cycles during the
 signaling field or the payload. Words of codewords completed before the abort
-are delivered first. The codeword in assembly and any partial word are
-dropped.
+are delivered first. The codeword in assembly, a group that arrives in the
+cycle of the abort, and any partial word are dropped.
 
 ================  ==============================================================
 Reset             Result in the partition

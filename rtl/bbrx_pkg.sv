@@ -20,24 +20,38 @@ package bbrx_pkg;
   // Decoder base rows per cycle, the sizing parameter (4 to 8)
   localparam int DEC_ROWS = 4;
 
-  // Base matrices of IEEE Std 802.11ad-2012, Clause 21.6.3.2.3; -1 is empty
-  localparam int H_R12 [ROWS_R12][NBLK] = '{
-    '{ 40, -1, 38, -1, 13, -1,  5, -1, 18, -1, -1, -1, -1, -1, -1, -1 },
-    '{ 34, -1, 35, -1, 27, -1, -1, 30,  2,  1, -1, -1, -1, -1, -1, -1 },
-    '{ -1, 36, -1, 31, -1,  7, -1, 34, -1, 10, 41, -1, -1, -1, -1, -1 },
-    '{ -1, 27, -1, 18, -1, 12, 20, -1, -1, -1, 15,  6, -1, -1, -1, -1 },
-    '{ 35, -1, 41, -1, 40, -1, 39, -1, 28, -1, -1,  3, 28, -1, -1, -1 },
-    '{ 29, -1,  0, -1, -1, 22, -1,  4, -1, 28, -1, 27, -1, 23, -1, -1 },
-    '{ -1, 31, -1, 23, -1, 21, -1, 20, -1, -1, 12, -1, -1,  0, 13, -1 },
-    '{ -1, 22, -1, 34, 31, -1, 14, -1,  4, -1, -1, -1, 13, -1, 22, 24 }
+  // Base matrices of IEEE Std 802.11ad-2012, Clause 21.6.3.2.3, row 0 and
+  // column 0 first, 7'h7f for an empty entry. They are flat vectors behind
+  // accessor functions because Icarus takes no unpacked array parameter.
+  localparam logic [8*NBLK*7-1:0] H_R12_FLAT = {
+    7'd40, 7'h7f, 7'd38, 7'h7f, 7'd13, 7'h7f,  7'd5, 7'h7f, 7'd18, 7'h7f, 7'h7f, 7'h7f, 7'h7f, 7'h7f, 7'h7f, 7'h7f,
+    7'd34, 7'h7f, 7'd35, 7'h7f, 7'd27, 7'h7f, 7'h7f, 7'd30,  7'd2,  7'd1, 7'h7f, 7'h7f, 7'h7f, 7'h7f, 7'h7f, 7'h7f,
+    7'h7f, 7'd36, 7'h7f, 7'd31, 7'h7f,  7'd7, 7'h7f, 7'd34, 7'h7f, 7'd10, 7'd41, 7'h7f, 7'h7f, 7'h7f, 7'h7f, 7'h7f,
+    7'h7f, 7'd27, 7'h7f, 7'd18, 7'h7f, 7'd12, 7'd20, 7'h7f, 7'h7f, 7'h7f, 7'd15,  7'd6, 7'h7f, 7'h7f, 7'h7f, 7'h7f,
+    7'd35, 7'h7f, 7'd41, 7'h7f, 7'd40, 7'h7f, 7'd39, 7'h7f, 7'd28, 7'h7f, 7'h7f,  7'd3, 7'd28, 7'h7f, 7'h7f, 7'h7f,
+    7'd29, 7'h7f,  7'd0, 7'h7f, 7'h7f, 7'd22, 7'h7f,  7'd4, 7'h7f, 7'd28, 7'h7f, 7'd27, 7'h7f, 7'd23, 7'h7f, 7'h7f,
+    7'h7f, 7'd31, 7'h7f, 7'd23, 7'h7f, 7'd21, 7'h7f, 7'd20, 7'h7f, 7'h7f, 7'd12, 7'h7f, 7'h7f,  7'd0, 7'd13, 7'h7f,
+    7'h7f, 7'd22, 7'h7f, 7'd34, 7'd31, 7'h7f, 7'd14, 7'h7f,  7'd4, 7'h7f, 7'h7f, 7'h7f, 7'd13, 7'h7f, 7'd22, 7'd24
   };
 
-  localparam int H_R34 [ROWS_R34][NBLK] = '{
-    '{ 35, 19, 41, 22, 40, 41, 39,  6, 28, 18, 17,  3, 28, -1, -1, -1 },
-    '{ 29, 30,  0,  8, 33, 22, 17,  4, 27, 28, 20, 27, 24, 23, -1, -1 },
-    '{ 37, 31, 18, 23, 11, 21,  6, 20, 32,  9, 12, 29, -1,  0, 13, -1 },
-    '{ 25, 22,  4, 34, 31,  3, 14, 15,  4, -1, 14, 18, 13, 13, 22, 24 }
+  localparam logic [4*NBLK*7-1:0] H_R34_FLAT = {
+    7'd35, 7'd19, 7'd41, 7'd22, 7'd40, 7'd41, 7'd39,  7'd6, 7'd28, 7'd18, 7'd17,  7'd3, 7'd28, 7'h7f, 7'h7f, 7'h7f,
+    7'd29, 7'd30,  7'd0,  7'd8, 7'd33, 7'd22, 7'd17,  7'd4, 7'd27, 7'd28, 7'd20, 7'd27, 7'd24, 7'd23, 7'h7f, 7'h7f,
+    7'd37, 7'd31, 7'd18, 7'd23, 7'd11, 7'd21,  7'd6, 7'd20, 7'd32,  7'd9, 7'd12, 7'd29, 7'h7f,  7'd0, 7'd13, 7'h7f,
+    7'd25, 7'd22,  7'd4, 7'd34, 7'd31,  7'd3, 7'd14, 7'd15,  7'd4, 7'h7f, 7'd14, 7'd18, 7'd13, 7'd13, 7'd22, 7'd24
   };
+
+  function automatic int h_r12(input int row, input int column);
+    logic [6:0] value;
+    value = H_R12_FLAT[7 * (ROWS_R12 * NBLK - 1 - (row * NBLK + column)) +: 7];
+    return (value == 7'h7f) ? -1 : int'(value);
+  endfunction
+
+  function automatic int h_r34(input int row, input int column);
+    logic [6:0] value;
+    value = H_R34_FLAT[7 * (ROWS_R34 * NBLK - 1 - (row * NBLK + column)) +: 7];
+    return (value == 7'h7f) ? -1 : int'(value);
+  endfunction
 
   // ------------------------------------------------------------------------
   // Training and spreading sequences
@@ -48,12 +62,13 @@ package bbrx_pkg;
   localparam int SIG_BITS = 32;
   localparam int SIG_CHIPS = 32;
 
-  // Taps t of a(n+10) = xor of a(n+t), one primitive polynomial a sequence
-  localparam logic [9:0] TRAIN_TAPS [4] = '{
-    10'b00_0001_1011,
-    10'b00_0110_1111,
+  // Taps t of a(n+10) = xor of a(n+t), one primitive polynomial a
+  // sequence, sequence q in bits 10q+9:10q
+  localparam logic [39:0] TRAIN_TAPS = {
+    10'b11_0001_0111,
     10'b10_1101_1111,
-    10'b11_0001_0111
+    10'b00_0110_1111,
+    10'b00_0001_1011
   };
 
   // Sync word of training sequence q: bit n is m(960 + n)
@@ -65,7 +80,7 @@ package bbrx_pkg;
     for (int n = 10; n < 1023; n++) begin
       bit_next = 1'b0;
       for (int t = 0; t < 10; t++) begin
-        if (TRAIN_TAPS[q][t]) begin
+        if (TRAIN_TAPS[10*q+t]) begin
           bit_next = bit_next ^ seq[n-10+t];
         end
       end
@@ -86,8 +101,9 @@ package bbrx_pkg;
     return seq;
   endfunction
 
-  localparam logic [SYNC_LEN-1:0] SYNC_WORD [4] = '{
-    sync_word(0), sync_word(1), sync_word(2), sync_word(3)
+  // Sync word of sequence q in bits 64q+63:64q
+  localparam logic [4*SYNC_LEN-1:0] SYNC_WORDS = {
+    sync_word(3), sync_word(2), sync_word(1), sync_word(0)
   };
 
   localparam logic [SIG_CHIPS-1:0] SPREAD_CODE = spread_code();
