@@ -116,7 +116,7 @@ Offset   Name             Access  Fields                                        
                                   3:0 busy of streams 0 to 3
 0x020    STATUS           RO      3:0 sync lock, 7:4 overflow, 11:8 underflow,       -
                                   12 merge idle
-0x024    IRQ_STATUS       W1C     0 frame delivered, 1 frame dropped, 2 CRC error,   0x0
+0x024    IRQ_STATUS       W1C     0 frame ended, 1 frame dropped, 2 CRC error,       0x0
                                   3 frame error, 7:4 signaling error of stream N,
                                   11:8 overflow of stream N, 12 codeword failed
 0x028    IRQ_ENABLE       RW      12:0 enables of IRQ_STATUS                         0x0
@@ -127,7 +127,12 @@ Offset   Name             Access  Fields                                        
 0x040    CW_FAIL0 to 3    RO      15:0 failed codewords of stream N (at 0x040+4N)    0
 =======  ===============  ======  =================================================  =============
 
-A write of PHASE with code 00 or 11 is ignored. Counters wrap. ``apb_irq`` is
+A write of PHASE with code 00 or 11 is ignored. Counters wrap. IRQ_STATUS
+bit 0 is set for every frame whose last transfer is accepted, with or without
+error bits, while FRAMES_OK counts only frames without one. An access starts
+on ``apb_psel`` (``apb_penable`` is not used for decoding) and
+``apb_paddr[1:0]`` is ignored. ``core_rst_n`` must be held low for at least
+three ``apb_clk`` cycles, so that the APB side sees every core reset. ``apb_irq`` is
 high while any bit of IRQ_STATUS is set with its enable.
 
 4. Where requests meet

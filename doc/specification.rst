@@ -424,15 +424,18 @@ frame is accepted when every enabled stream reports a valid signaling word
 within the window and all the words are equal. Otherwise it is dropped whole
 and counted, and each stream that reported a valid word discards its words of
 that frame up to its own end mark. Streams that reported nothing or an invalid
-word owe no mark and lose nothing.
+word owe no mark and lose nothing. Every window that ends without acceptance
+counts one dropped frame, so a stream that reports more than 64 cycles after
+the others gives two drops for one frame.
 
 The window covers 64 symbols of skew (21.3 cycles), three symbols of lane
 alignment (1 cycle), two cycles of synchronizer phase, one cycle of grouping
 and 600 ppm of drift over a burst (under 1 cycle), 27 cycles in all, with
 margin.
 
-The enable mask that the merge and the partitions use is sampled when no
-frame is open or in progress. The number of enabled streams N and each
+The enable mask that the merge and the partitions use is taken only while no
+window is open, no stream owes an end mark, the merge is idle and no
+partition reports ``sts_lock``. The number of enabled streams N and each
 stream's position p are derived from it in the top.
 
 5.2 Merge
@@ -449,7 +452,10 @@ whose turn it is gives an abort mark, gives its end mark early, or has no
 word for 320 core cycles. The timeout exceeds one codeword period (112 cycles),
 the decoder's spread (24 cycles) and the realignment window (64 cycles). Each
 stream's remaining words of that frame are then discarded up to its own end
-mark.
+mark. Words that a stream delivers before its frame is accepted are lost, and
+the frame is closed with the frame-error bit. A conforming partition never
+does this, because acceptance comes within about 66 cycles of its signaling
+pulse and its first word more than 112 cycles after it.
 
 The mark queues hold four entries because a word waits in a deskew buffer at
 most the timeout, while bursts are at least 2,400 symbols (over 800 core
@@ -462,13 +468,17 @@ The two payload SRAMs form one 256-word FIFO, interleaved by word address
 bit 0, with a queue of frame ends (address, ``tkeep``, ``tuser``) beside it.
 When a frame is accepted, the merge reserves one FIFO word and one end-queue
 entry for it, and it drops and counts the frame without any output when there
-is no room for those plus one data word.
+is no room for those plus one data word. A frame is also dropped and counted
+at acceptance when another accepted frame is still waiting for the merge, when
+a stream's mark queue is full, or when the frame-end queue (four entries) is
+full.
 
 A frame that is closed early gets, in its reserved place, a last transfer
 with ``tkeep`` = 0, ``tlast`` = 1 and the frame-error bit. The same holds when
 the FIFO fills during a frame while the MAC holds ``tready`` low, because the
 streams cannot be stalled: the frame is cut short and its remaining words are
-discarded.
+discarded. The word at which a frame is cut depends on timing, so a cut frame
+is any prefix of the frame followed by the closing transfer.
 
 5.4 CRC
 -------
@@ -484,7 +494,9 @@ are delivered as part of the frame.
 
 ``m_axis_tuser[0]`` is the CRC error and ``m_axis_tuser[1]`` the frame error,
 both valid only with ``tlast``. The frame error is set when the frame was
-closed early (Section 5.2 and 5.3) or holds a word marked ``dec_cw_fail``. Bytes of the
+closed early (Section 5.2 and 5.3) or holds a word marked ``dec_cw_fail``. A
+frame closed early carries the frame-error bit only, with the CRC-error bit
+at 0. Bytes of the
 last transfer beyond L carry the decoded data as delivered, and the MAC
 ignores bytes whose ``tkeep`` bit is 0. Every transfer but the last of a frame has
 ``tkeep`` = 0xFF. A frame's transfers are contiguous in order, and the last
