@@ -288,8 +288,8 @@ buffer cannot overflow at any offset up to 300 ppm. Pointers are 4-bit Gray
 counts, and each crosses through a two-flop synchronizer.
 
 Overflow (a write that finds the buffer full, whose group is dropped) and
-underflow (a read that finds it empty, which correct operation never does)
-set sticky flags, cleared only by the buffer's reset. They are reported on
+underflow (the read side sees more than eight entries, which only incoherent
+pointers can cause) set sticky flags, cleared only by the buffer's reset. They are reported on
 ``sts_overflow`` and ``sts_underflow`` in the core clock domain.
 
 The buffer is reset as one unit. Each side's synchronized reset is
@@ -331,10 +331,14 @@ then owes no end mark for it.
 The configuration that a frame uses (iteration limit, number of enabled
 streams and position) is sampled when its sync is found. The threshold and
 the preamble select act in the search state. A stream with ``cfg_enable`` at
-0 stays in the search state and finds no sync. After a frame, or after an
-invalid signaling word, the search starts again with the window that ends at
-the first symbol after the last symbol of the payload (or of the signaling
-field).
+0 stays in the search state and finds no sync. After a frame, the search
+starts again with the window that ends at the first symbol after the last
+symbol of the payload. After an invalid signaling word, whose check takes
+four cycles, the search skips the four groups received after the group that
+holds the last symbol of the signaling field and starts again with the
+windows that end in the next group. After an abort it starts again with the
+next group received, and after a core reset with the windows that end in the
+17th group received.
 
 4.4 Payload, decoding and words
 -------------------------------
@@ -410,7 +414,8 @@ one-cycle ``cfg_phase_valid`` with ``cfg_phase_req``. The partition carries it
 into ``rx_clk`` with a toggle handshake and holds ``sts_phase_busy`` at 1
 from the request until the acknowledgement returns. A request that comes while
 ``sts_phase_busy`` is 1 is ignored. Requests are therefore at least the
-handshake round trip apart, over 16 ``rx_clk`` cycles.
+handshake round trip apart, over 16 ``rx_clk`` cycles. An rx reset drops a
+request in flight and acknowledges it.
 
 5. Top
 ======
