@@ -218,8 +218,9 @@ and every codeword starts in lane 0 after alignment, codeword bit
 3. Decoding rule
 ================
 
-The decoder is a layered bit-flipping decoder with R base rows per layer
-(R = 4 to 8, the sizing parameter). A rate with M base rows has
+The decoder is a layered bit-flipping decoder with R base rows per layer.
+R is the sizing parameter, allowed from 4 to 8, and is 8 in this design
+(Section 4.5 gives the reason). A rate with M base rows has
 ``L = ceil(M / R)`` layers, layer ``l`` holding base rows ``lR`` to
 ``min(lR + R, M) - 1``.
 
@@ -368,12 +369,22 @@ Item                                               Cycles
 =================================================  ======
 Bank swap, in the cycle that takes the last bit    1
 Decoder load                                       1
-12 iterations of 2 layers (rate 1/2, R = 4)        24
+12 iterations of 1 layer (R = 8)                   12
 Packer to the port register                        2
-Total (limit 28)                                   28
+Total (limit 28)                                   16
 =================================================  ======
 
-The latency is therefore four cycles plus the decoder's layer cycles.
+The latency is therefore four cycles plus the decoder's layer cycles. At
+R = 4 a rate-1/2 iteration takes two layer cycles and the total is exactly
+the limit of 28.
+
+R was set at the first synthesis. The partition came to 22,170 cells at
+R = 4, 23,145 at R = 5, 23,384 at R = 6, 23,547 at R = 7 and 22,968 at R = 8,
+against a planned 24,000. R = 5 to 7 split the eight rate-1/2 rows into two
+unequal layers, and the reference model's decoder check then corrects 10 to
+25 points fewer rate-1/2 codewords with two to eight errors than at R = 4 or
+8, so they would cut the function. Of R = 4 and 8, which correct the same,
+R = 8 is nearer the planned size and halves the decode latency.
 
 A first information bit that completes a word begun by the previous codeword
 counts when that word reaches the port register.
@@ -551,19 +562,19 @@ The model checks its own assumptions. ``python3 -m model.check_code`` shows
 that the parity part of H is invertible at both rates, and
 ``python3 -m model.check_sync`` gives the sync-word margins of Section 2.4.
 ``python3 -m model.check_decoder`` measures the decoder of Section 3 at
-R = 4 over 2,000 random codewords a point (seed 1). Its results are given
+R = 8 over 2,000 random codewords a point (seed 1). Its results are given
 below as codeword success rate and mean layer cycles.
 
 ============  ==============  ==============
 Errors        Rate 1/2        Rate 3/4
 ============  ==============  ==============
-0             100% / 2.00     100% / 1.00
-1             94.3% / 4.45    93.6% / 2.64
-2             88.4% / 5.91    86.9% / 3.58
-3             82.1% / 7.42    78.5% / 4.77
-4             74.3% / 9.13    72.5% / 5.77
-6             65.3% / 11.19   43.2% / 8.92
-8             56.8% / 13.09   12.8% / 11.29
+0             100% / 1.00     100% / 1.00
+1             94.3% / 2.57    93.6% / 2.64
+2             88.4% / 3.24    86.9% / 3.58
+3             82.3% / 3.97    78.5% / 4.77
+4             74.7% / 4.86    72.5% / 5.77
+6             65.4% / 6.04    43.2% / 8.92
+8             56.1% / 7.11    12.8% / 11.29
 ============  ==============  ==============
 
 The merge is modelled without timing, so aborts, timeouts and FIFO space are

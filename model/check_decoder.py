@@ -41,7 +41,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Decoder performance on random codewords")
     parser.add_argument("--codewords", type=int, default=2000)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--rows-per-layer", type=int, default=4)
+    parser.add_argument("--rows-per-layer", type=int, default=8)
     parser.add_argument("--iteration-limit", type=int, default=12)
     parser.add_argument("--compare", type=int, default=100, help="codewords per point checked against the plain form")
     parser.add_argument("--corrupt", default="", help="decoder-only base entries: rate,row,column,value;...")

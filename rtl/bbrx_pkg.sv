@@ -18,7 +18,7 @@ package bbrx_pkg;
   localparam int K_R34    = 504;
 
   // Decoder base rows per cycle, the sizing parameter (4 to 8)
-  localparam int DEC_ROWS = 4;
+  localparam int DEC_ROWS = 8;
 
   // Base matrices of IEEE Std 802.11ad-2012, Clause 21.6.3.2.3, row 0 and
   // column 0 first, 7'h7f for an empty entry. They are flat vectors behind
