@@ -66,8 +66,23 @@ module bbrx_payload_fifo (
     end
   end
 
-  assign can_reserve = (free_words > {7'd0, alloc_late, !alloc_late}) && (end_used != 3'd4);
-  assign space       = (free_words > {8'd0, alloc_late});
+  // Both flags are registered, which takes the counter's compare off the
+  // merge's turn path. They are judged one cycle early with two words of
+  // margin, because a reservation and an allocation can both land in that
+  // cycle, so the FIFO fills to 254 words before a frame is cut.
+  logic [8:0] free_now;
+
+  assign free_now = free_words - {8'd0, alloc_late};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space       <= 1'b1;
+      can_reserve <= 1'b1;
+    end else begin
+      space       <= (free_now > 9'd2);
+      can_reserve <= (free_now > 9'd3) && (end_used < 3'd3);
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Write side
