@@ -49,6 +49,11 @@ Scan chains 8N to 8N+7 are those of partition N (chain 8N on its ``rx_clk``).
 Chain 32 is the top's ``apb_clk`` chain and chains 33 to 35 its ``core_clk``
 chains. In the RTL the scan outputs of the top's own chains are 0.
 
+Every scan flip-flop drives the chain from its inverted output, so a chain's
+output is its input delayed by the chain's length, and inverted when that
+length is odd. The stitched lengths are listed in each level's chain report
+(``build/LEVEL/reports/scan_chains.txt``).
+
 2. Partition ports
 ==================
 
