@@ -9,7 +9,8 @@ THREADS ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all cases model-check bench bench-top bench-stream early latency xcheck ci signoff views clean
+.PHONY: all cases cases-check model-check bench bench-top bench-stream latency xcheck scan-stream scan-top \
+        ci ci-checks ci-function ci-flow ci-own clean
 
 all: bench
 
@@ -21,7 +22,14 @@ cases:
 	$(PYTHON) -m model.gen_cases
 
 model-check:
+	$(PYTHON) -m model.check_code
+	$(PYTHON) -m model.check_sync
 	$(PYTHON) -m model.check_decoder
+
+# The committed cases must be what the generator writes
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
 
 # --------------------------------------------------------------------------
 # Function: the sign-off command's bench groups at both levels
@@ -40,10 +48,16 @@ bench-top:
 # --------------------------------------------------------------------------
 
 latency:
-	sh tests/latency/run.sh
+	bash tests/latency/run.sh
 
 xcheck:
-	sh tests/xcheck/run.sh
+	bash tests/xcheck/run.sh
+
+scan-stream:
+	bash tests/scan/run.sh stream
+
+scan-top:
+	bash tests/scan/run.sh top
 
 # --------------------------------------------------------------------------
 # Physical flow
@@ -57,6 +71,22 @@ xcheck:
 
 ci:
 	sh .ci/run
+
+# The three parts run side by side: the sign-off command's function groups
+# with mutants, the partition's flow through global placement with its
+# checks, and the project's own short checks
+ci-checks:
+	$(MAKE) -j3 --output-sync=target ci-function ci-flow ci-own
+
+ci-function:
+	$(SIGNOFF) run signoff/bbrx_stream.toml -j 3 --only lock,design,bench,mutants --out build/ci/bbrx_stream
+	$(SIGNOFF) run signoff/bbrx_top.toml -j 3 --only lock,design,bench,mutants --out build/ci/bbrx_top
+
+ci-flow:
+	$(MAKE) stream-ci FLOW_THREADS=8
+	$(MAKE) top-early FLOW_THREADS=4
+
+ci-own: model-check cases-check latency xcheck
 
 clean:
 	rm -rf build/signoff_bench build/ci

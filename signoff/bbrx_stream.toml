@@ -11,3 +11,69 @@ patience = 2
 synth = "build/stream/synth/1_synth.v"
 odb   = "build/stream/final/final.odb"
 gds   = "build/stream/final/final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bbrx_stream.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bbrx_stream.shift.sdc"]
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+# ==========================================================================
+# Crossings between rx_clk and core_clk
+# ==========================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.wr_gray", "u_elastic_buffer.wr_bin[3]", "u_elastic_buffer.rd_gray"]
+reason = "Gray-coded write and read pointers of the elastic buffer, each through a two-flop bbrx_sync; synthesis merges the write pointer's top Gray bit with the equal binary bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.wr_announce_n", "u_elastic_buffer.rd_announce_n"]
+reason = "reset announcements of the elastic buffer's two sides, held for at least three cycles of the receiving clock, through bbrx_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.overflow_flag"]
+reason = "sticky overflow flag, a level, through bbrx_sync into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_stream_ctrl.phase_toggle", "u_phy_capture.phase_ack"]
+reason = "toggle handshake of the phase request and its acknowledgement, through bbrx_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_stream_ctrl.phase_code"]
+reason = "phase request code, held from before its toggle until the acknowledgement returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_elastic_buffer.store"]
+reason = "elastic buffer entries, read only behind the synchronised write pointer"
+
+# ==========================================================================
+# Asynchronous resets
+# ==========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "rx_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each into its own bbrx_reset_sync"

@@ -1,0 +1,65 @@
+# ==========================================================================
+# stream_handoff.tcl
+# Routed partition views for the top, one corner
+# ==========================================================================
+
+source flow/stream/settings.tcl
+
+# One corner per session: with several loaded, every view would take the
+# slow corner's clock-to-output, which hides hold at the top
+set corner       $::env(VIEW_CORNER)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set view_dir     $build_dir/views
+
+suppress_message STA 1212
+suppress_message STA 1111
+foreach vt {R L SL} {
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
+  }
+}
+
+read_db $build_dir/final/final.odb
+
+# ==========================================================================
+# Parasitics
+# ==========================================================================
+
+# The kit has one set of extraction rules, so the three corners' SPEF
+# files hold the same values
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file mkdir $view_dir
+write_spef $view_dir/${design}_$corner.spef
+read_spef $view_dir/${design}_$corner.spef
+
+# ==========================================================================
+# Constraints
+# ==========================================================================
+
+# The flow's constraints with the scan enable free, so that the model has
+# the shift paths too. Their driving cells are left out in this session:
+# the model would count the BUFx2 into every arc from an input, and the top
+# drives these pins with its own cells.
+rename set_driving_cell views_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+
+report_clock_latency
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ==========================================================================
+# Views
+# ==========================================================================
+
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+
+if {$corner eq "TT"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  file copy -force $build_dir/final/final.v $view_dir/$design.v
+}

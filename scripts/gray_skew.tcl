@@ -1,0 +1,50 @@
+# ==========================================================================
+# gray_skew.tcl
+# Delay and bit-to-bit skew of every Gray pointer bus
+# ==========================================================================
+
+set stage_input [expr {[info exists ::env(FLOW_DATABASE)] ? $::env(FLOW_DATABASE) : "4_place.odb"}]
+source flow/scripts/load.tcl
+
+estimate_parasitics -placement
+
+# Each bit's delay is its bound less its slack: launch clock to the first
+# synchronizer stage, clock latency left out, setup time included, as the
+# set_max_delay -ignore_clock_latency check counts it
+set failures 0
+set report [open $build_dir/reports/gray_skew.rpt w]
+puts $report [format "%-14s %-6s %6s %6s %6s %6s" bus corner bits max_ps min_ps skew_ps]
+
+foreach {bus pattern} $gray_buses {
+  set pins [get_pins $pattern/D]
+  if {[llength $pins] < 2} {
+    error "gray_skew: $bus has [llength $pins] bits at $pattern"
+  }
+  foreach corner {slow fast} {
+    set delays {}
+    foreach pin $pins {
+      set path [lindex [find_timing_paths -to $pin -path_delay max -scenes $corner] 0]
+      if {$path eq ""} {
+        error "gray_skew: no timed path to [get_full_name $pin]"
+      }
+      lappend delays [expr {$gray_delay_limit - [get_property $path slack]}]
+    }
+    set longest  [tcl::mathfunc::max {*}$delays]
+    set shortest [tcl::mathfunc::min {*}$delays]
+    set skew     [expr {$longest - $shortest}]
+    set line [format "%-14s %-6s %6d %6.1f %6.1f %6.1f" $bus $corner [llength $pins] $longest $shortest $skew]
+    if {$longest > $gray_delay_limit || $skew > $gray_skew_limit} {
+      append line "  FAIL"
+      incr failures
+    }
+    puts $report $line
+    puts "gray_skew: $line"
+  }
+}
+close $report
+
+if {$failures > 0} {
+  puts "gray_skew: $failures buses over the limits ($gray_delay_limit ps delay, $gray_skew_limit ps skew)"
+  exit 1
+}
+puts "gray_skew: PASS"
