@@ -97,6 +97,13 @@ sts_cw_done            out    1       core_clk   A codeword was decoded (pulse)
 sts_cw_fail            out    1       core_clk   It failed (pulse, with sts_cw_done)
 =====================  =====  ======  =========  =========================================
 
+At the partition boundary, core-side inputs and outputs have 500 ps of the
+core_clk period outside the partition, counted from the mean clock arrival
+at the partition's port registers. ``phy_sample`` has 792 ps and
+``phy_phase_req`` 817 ps outside, counted from the ``rx_clk`` pin: the top's
+752 ps plus its port buffers. Every port is driven as from a BUFx2 and
+carries 10 fF.
+
 The decoded-data port carries at most one word a cycle. An end mark without a
 word has ``dec_eof`` = 1 and ``dec_valid`` = 0, and is an abort when
 ``dec_abort`` = 1.

@@ -25,6 +25,64 @@ name = "shift"
 sdc  = ["constraints/bbrx_stream.shift.sdc"]
 
 # ==========================================================================
+# Port budgets
+# ==========================================================================
+
+# Drive and load at every port, as the top's repeaters present them
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Core-side ports: 500 ps of the core period outside the partition
+[[timing.port]]
+name      = "cfg_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+
+[[timing.port]]
+name      = "sig_*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "dec_*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "sts_*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+
+# PHY ports: the top's 752 ps plus its port buffers, from the rx_clk pin
+[[timing.port]]
+name      = "phy_sample*"
+modes     = ["func"]
+input_ns  = [0.0, 0.792]
+against   = "pin"
+
+[[timing.port]]
+name      = "phy_phase_req*"
+modes     = ["func"]
+output_ns = [0.0, 0.817]
+against   = "pin"
+
+# Scan ports: 30% of the functional period outside
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.26]
+output_ns = [0.0, 0.26]
+
+# Scan shift: 30% of the test period outside
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# ==========================================================================
 # Scan
 # ==========================================================================
 

@@ -7,6 +7,21 @@ include = "signoff/bbrx_top.limits.toml"
 design  = "design.json"
 patience = 4
 
+[[mode]]
+name = "func"
+sdc  = ["constraints/bbrx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bbrx_top.shift.sdc"]
+
+# Scan ports in mission mode: 30% of the functional period outside
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.26]
+output_ns = [0.0, 0.26]
+
 [files]
 synth = "build/top/synth/1_synth.v"
 odb   = "build/top/final/final.odb"
