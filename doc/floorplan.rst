@@ -3,9 +3,9 @@
 .. Outlines, pitches and utilization of both levels
 .. ==========================================================================
 
-==================================
+=========================
 Mothallah-BBRX, floorplan
-==================================
+=========================
 
 1. Design
 =========
@@ -49,7 +49,7 @@ Die                                    67.392 x 96.768 um
 Die in grid pitches                    39 x 56
 Core (1.08 um margin, row pairs)       65.232 x 94.500 um
 Starting utilization                   51.2%
-Placed utilization (scan, taps,        57.5%
+Placed utilization (scan, taps,        57.4%
 repair)
 =====================================  ====================
 
@@ -86,18 +86,18 @@ same order to the top. The clock pins sit at the middle of their edges.
 
 The table below lists the spans as fractions of the width, west to east.
 
-=====================================  ======  ============
-Pins                                   Edge    Span
-=====================================  ======  ============
-``cfg_*``, ``core_rst_n``              north   0.04 - 0.20
-``scan_en``, ``scan_in``, ``scan_out`` north   0.22 - 0.34
-``sig_*``                              north   0.36 - 0.48
-``core_clk``                           north   0.50
-``dec_*``                              north   0.52 - 0.88
-``sts_*``                              north   0.90 - 0.96
-``rx_clk``                             south   0.50
-``rx_rst_n``, ``phy_*``                south   0.35 - 0.65
-=====================================  ======  ============
+=========================================  ======  ============
+Pins                                       Edge    Span
+=========================================  ======  ============
+``cfg_*``, ``core_rst_n``                  north   0.04 - 0.20
+``scan_en``, ``scan_in``, ``scan_out``     north   0.22 - 0.34
+``sig_*``                                  north   0.36 - 0.48
+``core_clk``                               north   0.50
+``dec_*``                                  north   0.52 - 0.88
+``sts_*``                                  north   0.90 - 0.96
+``rx_clk``                                 south   0.50
+``rx_rst_n``, ``phy_*``                    south   0.35 - 0.65
+=========================================  ======  ============
 
 2.4 Power and routing
 ---------------------
@@ -188,13 +188,13 @@ The table below gives the region of the current netlist.
 =====================================  ====================
 Item                                   Value
 =====================================  ====================
-Top synthesized area, SRAMs aside      2,950.8 - 6 x 275.2
-                                       = 1,299.6 um2
-Rows needed at 54%                     2,406.7 um2
+Top synthesized area, SRAMs aside      2,951.0 - 6 x 275.2
+                                       = 1,299.8 um2
+Rows needed at 54%                     2,407.0 um2
 Region                                 87.264 x 46.872 um
 Rows in the region                     2,410.9 um2
 Starting utilization                   53.9%
-Placed utilization (scan, repair)      58.8%
+Placed utilization (scan, repair)      58.7%
 =====================================  ====================
 
 The rest of the north band holds no logic of its own and takes decap and
@@ -210,14 +210,14 @@ edges on M6. The PHY pins of stream N lie on the south edge under the middle
 
 The table below lists the other groups as fractions of their edge.
 
-=====================================  ======  ============
-Pins                                   Edge    Span
-=====================================  ======  ============
-``m_axis_*``, ``core_clk``,            north   0.46 - 0.54
+=========================================  ======  ============
+Pins                                       Edge    Span
+=========================================  ======  ============
+``m_axis_*``, ``core_clk``,                north   0.46 - 0.54
 ``core_rst_n``
-``apb_*``                              west    0.20 - 0.80
-``scan_*``                             east    0.20 - 0.80
-=====================================  ======  ============
+``apb_*``                                  west    0.20 - 0.80
+``scan_*``                                 east    0.20 - 0.80
+=========================================  ======  ============
 
 3.5 Power and routing
 ---------------------
@@ -239,7 +239,7 @@ partitions'.
 Chains                                 Clock       Flip-flops
 =====================================  ==========  ===============
 32                                     apb_clk     74
-33 to 35                               core_clk    627, 628, 628
+33 to 35                               core_clk    628, 628, 629
 =====================================  ==========  ===============
 
 4. Estimates

@@ -3,9 +3,9 @@
 .. Run record: the floorplan and scan check on a bad input
 .. ==========================================================================
 
-=================================================
+===============================================
 Run record: floorplan and scan check, bad input
-=================================================
+===============================================
 
 ``scripts/check_floorplan.tcl`` holds a placed database to the level's
 settings: starting and placed utilization, outline and grid, keep-outs, pin

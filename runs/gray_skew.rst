@@ -3,9 +3,9 @@
 .. Run record: Gray bus skew and delay report
 .. ==========================================================================
 
-=======================================
+===================================
 Run record: Gray bus skew and delay
-=======================================
+===================================
 
 ``make gray-skew`` reports, for each Gray pointer bus of the elastic buffer,
 the delay of every bit into the first synchronizer stage and the spread

@@ -1,10 +1,11 @@
 run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
-stream_synth_01,2026-12-20,stream,synth,,,,,,3076.9,22169,first netlist of the whole partition; 3135 flip-flops
+stream_synth_01,2026-12-20,stream,synth,,,,,,3076.9,22169,decoder at R = 4 from the RTL before commit 911da52; 3135 flip-flops
 stream_gpl_01,2026-12-20,stream,gpl,-907.2,-9769.2,,,,,,Gray-pointer bound also caught scan_en into the synchronizers' SE pins
 stream_place_00,2026-12-20,stream,place,-18.5,-53.6,-10.4,,,3437.3,22695,netlist of stream_synth_01; repair_timing without VT swap
-stream_synth_02,2026-12-20,stream,synth,,,,,,3153.4,22968,current RTL; 3133 flip-flops and 173 clock gates
+stream_synth_02,2026-12-20,stream,synth,,,,,,3153.4,22968,decoder at R = 8 (commit 911da52); 3133 flip-flops and 173 clock gates
 stream_place_01,2026-12-20,stream,place,-37.3,-303.5,-10.4,,,3513.2,23407,repair_timing without VT swap
 stream_place_02,2026-12-20,stream,place,-2.9,-2.9,-10.4,,,3506.5,23349,VT swap opened to repair_timing; 89 SLVT cells
 top_place_01,2026-12-20,top,place,,,,,,,,failed: DPL-0036 on repair buffers inside the top logic fence
 top_place_02,2026-12-20,top,place,,,,,,,,failed: DPL-0017 where rows between SRAMs had been cut
 top_place_03,2026-12-20,top,place,-127.0,-4532.1,-83.7,,,29270.4,9814,estimate (typical-only SRAM; partition model); area includes macros
+top_place_04,2026-12-20,top,place,-65.6,-923.1,-83.0,,,29261.9,9728,estimate; top RTL with registered FIFO space flags; channel rows straddling the partition edge removed

@@ -3,9 +3,9 @@
 .. Run record: crossing bounds that caught the scan enable
 .. ==========================================================================
 
-==========================================================
+=======================================================
 Run record: crossing bounds that caught the scan enable
-==========================================================
+=======================================================
 
 The first global placement of the whole partition (netlist at R = 4)
 reported a worst slack of -907 ps, in the group of the path delay

@@ -3,9 +3,9 @@
 .. Run record: placed timing of the partition at R = 8
 .. ==========================================================================
 
-================================================
+=================================================
 Run record: placed timing of the partition, R = 8
-================================================
+=================================================
 
 The partition of commit 911da52 was taken through floorplan, power grid,
 scan replacement, timing-driven global placement, scan stitching, repair and

@@ -15,22 +15,23 @@ netlist that the placement records use.
 The table below breaks the netlist down by unit (Yosys ``stat``, cells with
 their submodules).
 
-=================================  ========  ===========
-Unit                               Cells     Area (um2)
-=================================  ========  ===========
-``u_ldpc_decoder``                 11,804    1,495.0
-``u_frame_sync`` (with correlator)  4,738      673.2
-``u_cw_assembler``                  3,116      615.2
-``u_out_packer``                    2,214      244.5
-``u_elastic_buffer``                  552       80.2
-``u_stream_ctrl``                     105       15.8
-``u_diff_detector``                   145       20.3
-``u_phy_capture``                      52        8.6
-Partition                          22,968    3,153.4
-=================================  ========  ===========
+=====================================  ========  ===========
+Unit                                   Cells     Area (um2)
+=====================================  ========  ===========
+``u_ldpc_decoder``                     11,804    1,495.0
+``u_frame_sync`` (with correlator)      4,738      673.2
+``u_cw_assembler``                      3,116      615.2
+``u_out_packer``                        2,214      244.5
+``u_elastic_buffer``                      552       80.2
+``u_stream_ctrl``                         105       15.8
+``u_diff_detector``                       145       20.3
+``u_phy_capture``                          52        8.6
+Partition                              22,968    3,153.4
+=====================================  ========  ===========
 
 The netlist holds 3,133 flip-flops and 173 clock gates. The earlier netlist
-at R = 4 (commit 5b67709) held 22,169 cells in 3,076.9 um2.
+at R = 4, from the RTL before that commit, held 22,169 cells in
+3,076.9 um2.
 
 Two settings were decided by a trial synthesis of the decoder alone, which
 is not kept. With SLVT free, ABC made 8,966 of the decoder's 11,054 cells

@@ -3,9 +3,9 @@
 .. Run record: clock insertion in the partition's timing model
 .. ==========================================================================
 
-==============================================
+===============================================
 Run record: clock insertion in the timing model
-==============================================
+===============================================
 
 The first top placement with a model of the placed partition reported
 -1,374 ps on the partition's scan inputs. The model had been written from the

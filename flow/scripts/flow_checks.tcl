@@ -35,7 +35,7 @@ foreach query $unmatched {
 # ==========================================================================
 
 set setup_report $build_dir/reports/check_setup.rpt
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks \
   > $setup_report
 set stream [open $setup_report]
 set lines [split [string trim [read $stream]] "\n"]
