@@ -167,7 +167,9 @@ gave the cases below.
      - Medium
      - Encoding, duration, spacing and a core to ``rx_clk`` handshake from
        the PHASE register (specification 4.7).
-     - Bench run ``test=apb`` (a phase request on every stream).
+     - Every bench run checks the encoding and the 8-cycle duration of each
+       ``phyN_phase_req``; ``test=errors`` issues requests on every stream
+       through PHASE, including one while busy.
    * - S5
      - ``core_rst_n`` alone returns the core's configuration copy to reset
        while the APB copy still reads enabled, and ``apb_rst_n`` alone can
@@ -182,5 +184,8 @@ gave the cases below.
        the partitions' current also flows through the top's grid.
      - Medium
      - Each partition instance is loaded in the top's IR run with the power
-       measured for it under the sustained workload.
-     - Open: the top's IR run comes with the first full pass.
+       measured for it under the sustained workload. The sign-off command
+       does this for a hardened block by default, from the partition's own
+       full run.
+     - The top's full sign-off run (ir), once the partition's full run
+       exists. Not yet run.
