@@ -45,14 +45,14 @@ counted from the mean clock arrival at the port registers, except for the
 PHY ports, which count from the ``rx_clkN`` pin because the top has no
 register of its own on those clocks.
 
-================================  ===========  ==================================
-Ports                             Clock        Outside the block (max / min)
-================================  ===========  ==================================
-phyN_sample, phyN_phase_req       rx_clkN      752 ps / 0 ps
-m_axis_*                          core_clk     350 ps / 0 ps
-apb_*                             apb_clk      5 ns / 0 ns
-scan_in, scan_out (shift mode)    all at 10 ns 3 ns / 0 ns
-================================  ===========  ==================================
+================================  =============  ================================
+Ports                             Clock          Outside the block (max / min)
+================================  =============  ================================
+phyN_sample, phyN_phase_req       rx_clkN        752 ps / 0 ps
+m_axis_*                          core_clk       350 ps / 0 ps
+apb_*                             apb_clk        5 ns / 0 ns
+scan_in, scan_out (shift mode)    all, 10 ns     3 ns / 0 ns
+================================  =============  ================================
 
 Every input is assumed to be driven by a BUFx2 and every output to carry
 10 fF. The PHY's retiming flops sit at the die edge, outside the block.
