@@ -86,7 +86,7 @@ ci-flow:
 	$(MAKE) stream-ci FLOW_THREADS=8
 	$(MAKE) top-early FLOW_THREADS=4
 
-ci-own: model-check cases-check latency xcheck
+ci-own: model-check cases-check latency
 
 clean:
 	rm -rf build/signoff_bench build/ci

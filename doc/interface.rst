@@ -128,7 +128,7 @@ Offset   Name             Access  Fields                                        
                                   3:0 busy of streams 0 to 3
 0x020    STATUS           RO      3:0 sync lock, 7:4 overflow, 11:8 underflow,       -
                                   12 merge idle
-0x024    IRQ_STATUS       W1C     0 frame ended, 1 frame dropped, 2 CRC error,       0x0
+0x024    IRQ_STATUS       W1C     0 frame delivered, 1 frame dropped, 2 CRC error,   0x0
                                   3 frame error, 7:4 signaling error of stream N,
                                   11:8 overflow of stream N, 12 codeword failed
 0x028    IRQ_ENABLE       RW      12:0 enables of IRQ_STATUS                         0x0
@@ -140,8 +140,10 @@ Offset   Name             Access  Fields                                        
 =======  ===============  ======  =================================================  =============
 
 A write of PHASE with code 00 or 11 is ignored. Counters wrap. IRQ_STATUS
-bit 0 is set for every frame whose last transfer is accepted, with or without
-error bits, while FRAMES_OK counts only frames without one. An access starts
+bit 0 is set for every frame closed with ``tlast``, with or without error
+bits, while FRAMES_OK counts only frames without one. IRQ_STATUS and the
+counters are in the core clock domain and are cleared only by
+``core_rst_n``; an APB reset alone leaves them. An access starts
 on ``apb_psel`` (``apb_penable`` is not used for decoding) and
 ``apb_paddr[1:0]`` is ignored. ``core_rst_n`` must be held low for at least
 three ``apb_clk`` cycles, so that the APB side sees every core reset. ``apb_irq`` is
@@ -166,6 +168,8 @@ THRESHOLD, PREAMBLE_SEL or ITER_LIMIT       Partitions in search use the new val
 written during a frame                      frame in progress keeps the iteration limit
                                             sampled at its sync.
 PHASE written while that stream is busy     Ignored.
+core_rst_n during a phase request           No new request is sent; a request in flight
+                                            may be lost.
 A frame against a full output FIFO          Cut short with a tkeep 0 closing transfer, or
                                             dropped and counted when there is no room to start
                                             it (specification Section 5.3).

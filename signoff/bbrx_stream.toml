@@ -12,6 +12,11 @@ synth = "build/stream/synth/1_synth.v"
 odb   = "build/stream/final/final.odb"
 gds   = "build/stream/final/final.gds"
 
+# The top's SRAM model, for the top's bench that tests the partition in place
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
 # ==========================================================================
 # Modes
 # ==========================================================================

@@ -154,6 +154,9 @@ module bbrx_tb;
   bit    clocks_set = 1'b0;
 
   int    cut_mode [MAX_FRAMES];
+  bit    crc_unchecked [MAX_FRAMES];
+  int    limit_line_on = -1;
+  int    limit_line_off = -1;
   int    cuts_expected = 0;
   int    threshold_override = -1;
   int    expected_phase [4][4];
@@ -274,7 +277,7 @@ module bbrx_tb;
           rx_rst_n[s] <= 1'b1;
         end
         if (line_next[s] == rx_stop_line[s]) begin
-          rx_hold_until_ns[s] = $realtime + 300.0;
+          rx_hold_until_ns[s] = $realtime + 150.0;
         end
         line_next[s] <= line_next[s] + 1;
       end else begin
@@ -463,12 +466,15 @@ module bbrx_tb;
       return;
     end
 
+    // Bit 75 of an expected transfer, 0 in the case files, marks data
+    // that the bench cannot predict
     expected = axis_mem[int'(frame_mem[frame_index]) + frame_offset];
-    mask = keep_mask(expected[71:64]);
+    mask = expected[75] ? 64'h0 : keep_mask(expected[71:64]);
     agrees = ((m_axis_tdata & mask) == (expected[63:0] & mask))
               && (m_axis_tkeep == expected[71:64])
               && (m_axis_tlast == expected[72])
-              && (!expected[72] || m_axis_tuser == expected[74:73]);
+              && (!expected[72] || m_axis_tuser[1] == expected[74])
+              && (!expected[72] || crc_unchecked[frame_index] || m_axis_tuser[0] == expected[73]);
     if (!agrees) begin
       fail($sformatf("frame %0d transfer %0d: got tdata %h tkeep %h tlast %b tuser %b, expected tdata %h tkeep %h tlast %b tuser %b",
                      frame_index, frame_offset, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser,
@@ -964,8 +970,14 @@ module bbrx_tb;
   // Bursts built from the decoder vectors
   // ------------------------------------------------------------------------
 
-  int       tx_phase;
-  int       tx_symbols;
+  localparam int ANALOG_SYMBOLS = 128;
+  localparam int GAP_SYMBOLS    = 160;
+  localparam int SYNC_END       = ANALOG_SYMBOLS + 1024;
+  localparam int BURST_SYMBOLS  = SYNC_END + 1024 + 336 + GAP_SYMBOLS;
+  localparam int LEAD_IN        = 17;
+
+  int         tx_phase;
+  int         tx_symbols;
   logic [7:0] tx_group;
 
   // One symbol of stream s, by the Gray mapping and the phase difference
@@ -1049,7 +1061,7 @@ module bbrx_tb;
     logic          chip;
     training = training_sequence(s);
     code = spreading_code();
-    for (int n = 0; n < 128; n++) begin
+    for (int n = 0; n < ANALOG_SYMBOLS; n++) begin
       put_symbol(s, 1'b1, 1'b1);
     end
     for (int n = 0; n < 1024; n++) begin
@@ -1068,7 +1080,7 @@ module bbrx_tb;
         put_symbol(s, group[2*n], group[2*n + 1]);
       end
     end
-    for (int n = 0; n < 160; n++) begin
+    for (int n = 0; n < GAP_SYMBOLS; n++) begin
       put_symbol(s, 1'($urandom), 1'($urandom));
     end
   endtask
@@ -1080,6 +1092,11 @@ module bbrx_tb;
   // stream, which leaves 32 of 64 detected bits and decides the bit wrongly,
   // so no stream reports a valid word and no window opens. In frame 1 every
   // stream has 15 such chips inverted, and its words stay valid.
+  //
+  // The first rate-3/4 frame is decoded with an iteration limit of 11, set
+  // before its sync and set back to 12 during its payload. Its codewords
+  // that need 12 iterations then fail, and their words, which only the
+  // model could predict, are not compared.
   task automatic build_decoder_case();
     int          rate_list [2][12];
     int          rate_size [2];
@@ -1089,7 +1106,9 @@ module bbrx_tb;
     int          words;
     int          frame;
     int          line;
+    int          limit_frame;
     bit          failed;
+    bit          unknown [4];
     logic [31:0] word;
     logic [31:0] crc;
     logic [31:0] fcs;
@@ -1124,7 +1143,7 @@ module bbrx_tb;
     for (int s = 0; s < 4; s++) begin
       tx_phase = s;
       tx_symbols = 0;
-      for (int n = 0; n < 17 + 5 * s; n++) begin
+      for (int n = 0; n < LEAD_IN + 5 * s; n++) begin
         put_symbol(s, 1'($urandom), 1'($urandom));
       end
       frame = 0;
@@ -1153,6 +1172,9 @@ module bbrx_tb;
     axis_count = 0;
     frame_count = 0;
     frame = 0;
+    limit_frame = rate_size[0];
+    limit_line_on = (LEAD_IN + limit_frame * BURST_SYMBOLS) / 4;
+    limit_line_off = (LEAD_IN + limit_frame * BURST_SYMBOLS + SYNC_END) / 4 + 60;
     for (int r = 0; r < 2; r++) begin
       for (int f = 0; f < rate_size[r]; f++) begin
         for (int p = 0; p < 4; p++) begin
@@ -1161,7 +1183,13 @@ module bbrx_tb;
         if (frame != 0 && frame != 6) begin
           failed = 1'b0;
           for (int p = 0; p < 4; p++) begin
-            if (!meta_mem[3 * frame_codeword[p] + 2][0]) begin
+            unknown[p] = 1'b0;
+            if (frame == limit_frame && (!meta_mem[3 * frame_codeword[p] + 2][0]
+                                         || meta_mem[3 * frame_codeword[p] + 1] > 11)) begin
+              unknown[p] = 1'b1;
+              crc_unchecked[frame_count] = 1'b1;
+            end
+            if (!meta_mem[3 * frame_codeword[p] + 2][0] || unknown[p]) begin
               failed = 1'b1;
               expected_cw_fail[p]++;
             end
@@ -1181,7 +1209,7 @@ module bbrx_tb;
                 fcs[8 * (8 * w + b - (8 * words - 4)) +: 8] = frame_byte;
               end
             end
-            axis_mem[axis_count] = {1'b0, failed, fcs != ~crc, w == words - 1, 8'hFF, data};
+            axis_mem[axis_count] = {unknown[w % 4], failed, fcs != ~crc, w == words - 1, 8'hFF, data};
             axis_count++;
           end
           frame_count++;
@@ -1347,6 +1375,7 @@ module bbrx_tb;
 
     for (int f = 0; f < MAX_FRAMES; f++) begin
       cut_mode[f] = CUT_NONE;
+      crc_unchecked[f] = 1'b0;
     end
     for (int s = 0; s < 4; s++) begin
       for (int c = 0; c < 4; c++) begin
@@ -1377,8 +1406,9 @@ module bbrx_tb;
       "reset_rx": begin
         schedule_rx_reset(2, 0);
 
-        // Stream 1 loses its clock for 300 ns in frame 2, and must abort
-        // after 64 core cycles without a group
+        // Stream 1 loses its clock for 150 ns in frame 2, and must abort
+        // after 64 core cycles without a group, before the merge's own
+        // timeout of 320 cycles would close the frame
         rx_stop_line[1] = burst_start[1][2] + 1446;
         cut_mode[2] = CUT_CLOSE;
         cuts_expected++;
@@ -1446,6 +1476,12 @@ module bbrx_tb;
         if (test_name == "errors") begin
           wait (frame_delivered);
           check_interrupt();
+        end
+        if (test_name == "decoder") begin
+          wait_line(0, limit_line_on);
+          apb_write(ADDR_ITER_LIMIT, 32'd11);
+          wait_line(0, limit_line_off);
+          apb_write(ADDR_ITER_LIMIT, 32'd12);
         end
         scenario_done = 1'b1;
       end

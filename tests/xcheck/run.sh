@@ -20,13 +20,26 @@ command -v iverilog > /dev/null || { echo "XCHECK FAIL: iverilog not found"; exi
 # Top sources as the top's design file lists them, and the SRAM model
 files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Elaboration of the decoder takes minutes in Icarus, so the compiled image
+# is kept while no source is newer than it
+sources="$files macros/fakeregfile_128x64.sv $cell_model tests/xcheck/bbrx_xcheck_tb.sv tests/xcheck/run.sh"
 mkdir -p "$out"
-if ! iverilog -g2012 -o "$out/xcheck.vvp" -s bbrx_xcheck_tb \
-       $files macros/fakeregfile_128x64.sv "$cell_model" tests/xcheck/bbrx_xcheck_tb.sv \
-       > "$out/build.log" 2>&1; then
-  grep -v "ifnone with an edge-sensitive path" "$out/build.log" | tail -20
-  echo "XCHECK FAIL: build failed, see $out/build.log"
-  exit 1
+stale=1
+if [ -f "$out/xcheck.vvp" ]; then
+  stale=0
+  for f in $sources; do
+    [ "$f" -nt "$out/xcheck.vvp" ] && stale=1
+  done
+fi
+if [ "$stale" = 1 ]; then
+  rm -f "$out/xcheck.vvp"
+  if ! iverilog -g2012 -o "$out/xcheck.vvp" -s bbrx_xcheck_tb \
+         $files macros/fakeregfile_128x64.sv "$cell_model" tests/xcheck/bbrx_xcheck_tb.sv \
+         > "$out/build.log" 2>&1; then
+    grep -v "ifnone with an edge-sensitive path" "$out/build.log" | tail -20
+    echo "XCHECK FAIL: build failed, see $out/build.log"
+    exit 1
+  fi
 fi
 
 vvp -n "$out/xcheck.vvp" +reset_cycles="$reset_cycles" > "$out/run.log" 2>&1 || true
