@@ -34,6 +34,20 @@ FLOW_COMMON = flow/scripts/load.tcl
 # Stream partition
 # ==========================================================================
 
+# Content stamps. A checkout lays every file anew, so a stage depends on a
+# stamp of its input files' content, which is rewritten only when that
+# content changes; outputs among themselves still go by date.
+define stamp_rule
+build/stamps/$(1).sha: FORCE
+	@mkdir -p build/stamps
+	@cat $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+stamp = $(eval $(call stamp_rule,$(1),$(2)))build/stamps/$(1).sha
+
+.PHONY: FORCE
+FORCE:
+
 # Source lists come from the levels' design descriptions
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
@@ -42,29 +56,29 @@ STREAM_SETTINGS = flow/stream/settings.tcl constraints/bbrx_stream.flow.sdc $(FL
 
 stream-synth: build/stream/synth/1_synth.v
 
-build/stream/synth/1_synth.v: $(STREAM_RTL) flow/stream/config.mk
+build/stream/synth/1_synth.v: $(call stamp,stream_synth_1_synth_v,$(STREAM_RTL) flow/stream/config.mk)
 	rm -rf build/stream/orfs
 	mkdir -p build/stream/synth
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/stream/config.mk WORK_HOME=$(CURDIR)/build/stream/orfs synth
 	cp build/stream/orfs/results/asap7/bbrx_stream/base/1_2_yosys.v $@
 	cp build/stream/orfs/reports/asap7/bbrx_stream/base/synth_stat.txt build/stream/synth/
 
-build/stream/2_floorplan.odb: build/stream/synth/1_synth.v flow/scripts/stream_floorplan.tcl $(STREAM_SETTINGS)
+build/stream/2_floorplan.odb: build/stream/synth/1_synth.v $(call stamp,stream_2_floorplan_odb,flow/scripts/stream_floorplan.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,2_floorplan,stream_floorplan)
 
-build/stream/3_pdn.odb: build/stream/2_floorplan.odb flow/scripts/stream_pdn.tcl $(STREAM_SETTINGS)
+build/stream/3_pdn.odb: build/stream/2_floorplan.odb $(call stamp,stream_3_pdn_odb,flow/scripts/stream_pdn.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,3_pdn,stream_pdn)
 
-build/stream/3_scan.odb: build/stream/3_pdn.odb flow/scripts/scan_replace.tcl $(STREAM_SETTINGS)
+build/stream/3_scan.odb: build/stream/3_pdn.odb $(call stamp,stream_3_scan_odb,flow/scripts/scan_replace.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,3_scan,scan_replace)
 
-build/stream/4_gpl.odb: build/stream/3_scan.odb flow/scripts/global_place.tcl $(STREAM_SETTINGS)
+build/stream/4_gpl.odb: build/stream/3_scan.odb $(call stamp,stream_4_gpl_odb,flow/scripts/global_place.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,4_gpl,global_place)
 
-build/stream/4_stitch.odb: build/stream/4_gpl.odb flow/scripts/scan_stitch.tcl $(STREAM_SETTINGS)
+build/stream/4_stitch.odb: build/stream/4_gpl.odb $(call stamp,stream_4_stitch_odb,flow/scripts/scan_stitch.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,4_stitch,scan_stitch)
 
-build/stream/4_place.odb: build/stream/4_stitch.odb flow/scripts/detail_place.tcl flow/scripts/region_members.tcl $(STREAM_SETTINGS)
+build/stream/4_place.odb: build/stream/4_stitch.odb $(call stamp,stream_4_place_odb,flow/scripts/detail_place.tcl flow/scripts/region_members.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,4_place,detail_place)
 
 stream-floorplan: build/stream/2_floorplan.odb
@@ -90,7 +104,7 @@ stream-check: build/stream/4_place.odb
 	  -log build/stream/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # Abstract of the placed partition for the top: one openroad run per corner
-build/stream/views/bbrx_stream.lef: build/stream/4_place.odb flow/scripts/stream_views.tcl $(STREAM_SETTINGS)
+build/stream/views/bbrx_stream.lef: build/stream/4_place.odb $(call stamp,stream_views_bbrx_stream_lef,flow/scripts/stream_views.tcl $(STREAM_SETTINGS))
 	mkdir -p build/stream/views
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \
@@ -120,7 +134,7 @@ top-synth: build/top/synth/1_synth.v
 
 TOP_RTL = $(call design_files,design.json)
 
-build/top/synth/1_synth.v: $(TOP_RTL) flow/top/config.mk
+build/top/synth/1_synth.v: $(call stamp,top_synth_1_synth_v,$(TOP_RTL) flow/top/config.mk)
 	rm -rf build/top/orfs
 	mkdir -p build/top/synth
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/build/top/orfs \
@@ -128,22 +142,22 @@ build/top/synth/1_synth.v: $(TOP_RTL) flow/top/config.mk
 	cp build/top/orfs/results/asap7/bbrx_top/base/1_2_yosys.v $@
 	cp build/top/orfs/reports/asap7/bbrx_top/base/synth_stat.txt build/top/synth/
 
-build/top/2_floorplan.odb: build/top/synth/1_synth.v build/stream/views/bbrx_stream.lef flow/scripts/top_floorplan.tcl $(TOP_SETTINGS)
+build/top/2_floorplan.odb: build/top/synth/1_synth.v build/stream/views/bbrx_stream.lef $(call stamp,top_2_floorplan_odb,flow/scripts/top_floorplan.tcl $(TOP_SETTINGS))
 	$(call flow_stage,top,2_floorplan,top_floorplan)
 
-build/top/3_pdn.odb: build/top/2_floorplan.odb flow/scripts/top_pdn.tcl $(TOP_SETTINGS)
+build/top/3_pdn.odb: build/top/2_floorplan.odb $(call stamp,top_3_pdn_odb,flow/scripts/top_pdn.tcl $(TOP_SETTINGS))
 	$(call flow_stage,top,3_pdn,top_pdn)
 
-build/top/3_scan.odb: build/top/3_pdn.odb flow/scripts/scan_replace.tcl $(TOP_SETTINGS)
+build/top/3_scan.odb: build/top/3_pdn.odb $(call stamp,top_3_scan_odb,flow/scripts/scan_replace.tcl $(TOP_SETTINGS))
 	$(call flow_stage,top,3_scan,scan_replace)
 
-build/top/4_gpl.odb: build/top/3_scan.odb flow/scripts/global_place.tcl $(TOP_SETTINGS)
+build/top/4_gpl.odb: build/top/3_scan.odb $(call stamp,top_4_gpl_odb,flow/scripts/global_place.tcl $(TOP_SETTINGS))
 	$(call flow_stage,top,4_gpl,global_place)
 
-build/top/4_stitch.odb: build/top/4_gpl.odb flow/scripts/scan_stitch.tcl $(TOP_SETTINGS)
+build/top/4_stitch.odb: build/top/4_gpl.odb $(call stamp,top_4_stitch_odb,flow/scripts/scan_stitch.tcl $(TOP_SETTINGS))
 	$(call flow_stage,top,4_stitch,scan_stitch)
 
-build/top/4_place.odb: build/top/4_stitch.odb flow/scripts/detail_place.tcl flow/scripts/region_members.tcl $(TOP_SETTINGS)
+build/top/4_place.odb: build/top/4_stitch.odb $(call stamp,top_4_place_odb,flow/scripts/detail_place.tcl flow/scripts/region_members.tcl $(TOP_SETTINGS))
 	$(call flow_stage,top,4_place,detail_place)
 
 top-place: build/top/4_place.odb
