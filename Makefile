@@ -10,7 +10,7 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all cases cases-check model-check bench bench-top bench-stream latency xcheck scan-stream scan-top \
-        ci ci-checks ci-function ci-flow ci-own clean
+        ci ci-checks ci-function-stream ci-function-top ci-flow ci-own clean
 
 all: bench
 
@@ -73,18 +73,20 @@ scan-top:
 ci:
 	sh .ci/run
 
-# The three parts run side by side: the sign-off command's function groups
-# with mutants, the partition's flow through global placement with its
-# checks, and the project's own short checks
+# The parts run side by side: the sign-off command's function groups with
+# mutants at each level, the partition's flow through placement with its
+# checks and both early runs, and the project's own short checks
 ci-checks:
-	$(MAKE) -j3 --output-sync=target ci-function ci-flow ci-own
+	$(MAKE) -j4 --output-sync=target ci-function-stream ci-function-top ci-flow ci-own
 
-ci-function:
-	$(SIGNOFF) run signoff/bbrx_stream.toml -j 3 --only lock,design,bench,mutants --out build/ci/bbrx_stream
-	$(SIGNOFF) run signoff/bbrx_top.toml -j 3 --only lock,design,bench,mutants --out build/ci/bbrx_top
+ci-function-stream:
+	$(SIGNOFF) run signoff/bbrx_stream.toml -j 4 --only lock,design,bench,mutants --out build/ci/bbrx_stream
+
+ci-function-top:
+	$(SIGNOFF) run signoff/bbrx_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/bbrx_top
 
 ci-flow:
-	$(MAKE) stream-ci FLOW_THREADS=8
+	$(MAKE) stream-ci FLOW_THREADS=6
 	$(MAKE) top-early FLOW_THREADS=4
 
 ci-own: model-check cases-check latency
