@@ -12,28 +12,30 @@ register file. It is built in ASAP7 at a 1.152 GHz core clock as a top
 ![Top level after placement: four partitions on the south edge, SRAMs and top logic in the north band](runs/top_place_04.png)
 
 The design is **not signed off**. The table below gives the specification's
-targets against the latest measured figures, which come from commit
-145d038 unless the row says otherwise. Figures that rest on the SRAM's
-typical-only Liberty or on the partition's abstract are estimates.
+targets against the latest measured figures. Each figure names the run that
+made it; the partition's RTL is that of commit 911da52 and the top's that of
+commit d619db0, and the README itself stands at the commit that carries it.
+Figures that rest on the SRAM's typical-only Liberty or on the partition's
+abstract are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained throughput, rate 3/4, four streams | >= 20,700 Mb/s | 20,745 Mb/s | bench `test=workload` |
-| Decode latency, last coded bit to first information bit | <= 28 cycles | 16 cycles (R = 8) | `make latency` |
+| Decode latency, last coded bit to first information bit | <= 28 cycles | 15 cycles (R = 8) | `make latency` |
 | Realignment skew between streams | 64 symbols | 67 symbols passed | bench `test=skew64` |
 | Elastic buffer at +-300 ppm | no overflow or underflow | none | bench runs |
-| Partition cells (planned) | about 24,000 | 22,968 synthesized, 25,313 after clock tree | `runs/stream_cts.rst` |
-| Top cells of its own (planned) | about 14,000 | 9,412 synthesized | `runs/top_place.rst` |
-| Partition setup, core_clk, SS with OCV | >= 0 ps | +6.9 ps after clock tree (not routed) | `runs/stream_cts.rst` |
-| Partition hold, FF | >= 0 ps | +12.8 ps after clock tree (not routed) | `runs/stream_cts.rst` |
-| Top setup, core_clk, SS with OCV | >= 0 ps | -65.6 ps placed (estimate) | `runs/top_place.rst` |
+| Partition cells (planned) | about 24,000 | 22,968 synthesized, 25,415 after global route | `runs/stream_synth.rst`, `runs/stream_route.rst` |
+| Top cells of its own (planned) | about 14,000 | 9,392 synthesized | `runs/top_place.rst` |
+| Partition setup, core_clk, SS with OCV | >= 0 ps | +2.3 ps after global route and repair | `runs/stream_route.rst` |
+| Partition hold, FF | >= 0 ps | +10.1 ps after global route and repair | `runs/stream_route.rst` |
+| Top setup, core_clk, SS with OCV | >= 0 ps | -65.6 ps after placement (estimate) | `runs/top_place.rst` |
 | rx_clk skew / insertion from the partition pin | 80 ps / 350 ps | 1.8 ps / 76 ps | `runs/stream_cts.rst` |
-| core_clk skew across the hierarchy / insertion | 100 ps / 600 ps | partition only: 46.7 ps / 344 ps | `runs/stream_cts.rst` |
-| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | see `runs/gray_skew.rst` | `make gray-skew` |
-| SLVT share of cells | <= 35% | 0.9% (partition) | `runs/stream_cts.rst` |
+| core_clk skew across the hierarchy / insertion | 100 ps / 600 ps | inside the partition only: 46.7 ps / 344 ps | `runs/stream_cts.rst` |
+| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 36.2 ps / 211.6 ps (placed) | `runs/gray_skew.rst` |
+| SLVT share of cells | <= 35% | 2.9% (partition) | `runs/stream_route.rst` |
 | Starting utilization, partition / top logic | 52% / 54% | 51.2% / 53.9% | `doc/floorplan.rst` |
 | Static IR drop, partition / top | 1.0% / 1.5% | not yet measured | - |
-| DRC, LVS, routing | clean | not yet routed | - |
+| DRC, LVS, routing | clean | partition in detailed routing; top not routed | `runs/stream_route.rst` |
 
 ## What is closed and what is open
 
@@ -44,11 +46,13 @@ constraints by mode, the flow from synthesis through placement at both
 levels, the partition's clock trees, the scan chains with their shift
 simulation, and CI.
 
-Open: routing, GDS, hand-off views and the full sign-off run at both levels;
-top-level timing closure (the merge path is being reworked); the mutant
-score at the top (listed in `signoff/pending`); coverage; IR drop and
-flat timing across the hierarchy. Every miss that the sign-off command or
-the project's own scripts report stands in `signoff/pending` with its figure.
+Open: detailed routing, GDS, hand-off views and the full sign-off run of
+the partition (global route meets timing; the first detailed route left
+seven M5 spacing markers between pins and supply straps, and the grid was
+changed and the partition routed again); the top's clock tree, routing and
+sign-off; top-level timing (-65.6 ps after placement on the merge's turn
+path); coverage; IR drop and flat timing across the hierarchy. Every open
+item stands in `signoff/pending` with its figure or the reason it has none.
 
 ## Tools
 
