@@ -3,8 +3,8 @@
 # Partition back end: clock tree to GDS, views and sign-off
 # ==========================================================================
 
-# Included after flow.mk, whose flow_stage, FLOW_THREADS, STREAM_SETTINGS
-# and STREAM_SIGNOFF it uses
+# Included after flow.mk, whose flow_stage, stamp, FLOW_THREADS,
+# STREAM_SETTINGS and STREAM_SIGNOFF it uses
 
 .PHONY: stream-cts stream-grt stream-route stream-final stream-gds stream-handoff stream-eco \
         stream-clock-report stream-slvt stream-backend stream-signoff
@@ -18,23 +18,28 @@ CLOCK_CORNERS ?= SS FF
 # Stages, each one openroad session that saves its database
 # ==========================================================================
 
-$(STREAM_BUILD)/5_cts.odb: $(STREAM_BUILD)/4_place.odb flow/scripts/stream_cts.tcl $(STREAM_SETTINGS)
+$(STREAM_BUILD)/5_cts.odb: $(STREAM_BUILD)/4_place.odb \
+                           $(call stamp,stream_5_cts_odb,flow/scripts/stream_cts.tcl flow/scripts/region_members.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,5_cts,stream_cts)
 
-$(STREAM_BUILD)/6_grt.odb: $(STREAM_BUILD)/5_cts.odb flow/scripts/stream_grt.tcl $(STREAM_SETTINGS)
+$(STREAM_BUILD)/6_grt.odb: $(STREAM_BUILD)/5_cts.odb \
+                           $(call stamp,stream_6_grt_odb,flow/scripts/stream_grt.tcl flow/scripts/region_members.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,6_grt,stream_grt)
 
-$(STREAM_BUILD)/6_route.odb: $(STREAM_BUILD)/6_grt.odb flow/scripts/stream_route.tcl $(STREAM_SETTINGS)
+$(STREAM_BUILD)/6_route.odb: $(STREAM_BUILD)/6_grt.odb \
+                             $(call stamp,stream_6_route_odb,flow/scripts/stream_route.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,6_route,stream_route)
 
 # The ECO stage works on the routed database and writes its own copy, which
 # the final stage reads when it exists
-$(STREAM_BUILD)/6_eco.odb: $(STREAM_BUILD)/6_route.odb flow/scripts/stream_eco.tcl $(STREAM_SETTINGS)
+$(STREAM_BUILD)/6_eco.odb: $(STREAM_BUILD)/6_route.odb \
+                           $(call stamp,stream_6_eco_odb,flow/scripts/stream_eco.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,6_eco,stream_eco)
 
 STREAM_ROUTED = $(if $(wildcard flow/scripts/stream_eco.tcl),$(STREAM_BUILD)/6_eco.odb,$(STREAM_BUILD)/6_route.odb)
 
-$(STREAM_FINAL)/final.odb: $(STREAM_ROUTED) flow/scripts/stream_final.tcl $(STREAM_SETTINGS)
+$(STREAM_FINAL)/final.odb: $(STREAM_ROUTED) \
+                            $(call stamp,stream_final_odb,flow/scripts/stream_final.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,7_final,stream_final,FLOW_DATABASE=$(notdir $(STREAM_ROUTED)))
 
 $(STREAM_FINAL)/final.def $(STREAM_FINAL)/final.v: $(STREAM_FINAL)/final.odb
@@ -63,8 +68,8 @@ $(STREAM_FINAL)/final.gds: $(STREAM_FINAL)/final.def
 # Views for the top, one openroad session per corner
 # ==========================================================================
 
-$(STREAM_BUILD)/views/bbrx_stream_TT.spef: $(STREAM_FINAL)/final.odb $(STREAM_FINAL)/final.v \
-                                           flow/scripts/stream_handoff.tcl $(STREAM_SETTINGS)
+$(STREAM_BUILD)/views/bbrx_stream_TT.spef: $(STREAM_FINAL)/final.odb \
+                                           $(call stamp,stream_handoff,flow/scripts/stream_handoff.tcl $(STREAM_SETTINGS))
 	mkdir -p $(STREAM_BUILD)/views
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \

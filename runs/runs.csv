@@ -9,3 +9,8 @@ top_place_01,2026-12-20,top,place,,,,,,,,failed: DPL-0036 on repair buffers insi
 top_place_02,2026-12-20,top,place,,,,,,,,failed: DPL-0017 where rows between SRAMs had been cut
 top_place_03,2026-12-20,top,place,-127.0,-4532.1,-83.7,,,29270.4,9814,estimate (typical-only SRAM; partition model); area includes macros
 top_place_04,2026-12-20,top,place,-65.6,-923.1,-83.0,,,29261.9,9728,estimate; top RTL with registered FIFO space flags; channel rows straddling the partition edge removed
+stream_cts_01,2026-12-20,stream,cts,6.9,0.0,12.8,,,3773.6,25313,LVT trees with M5 clock wire; core_clk skew 46.7 ps and insertion 344 ps at SS; rx_clk 1.8 and 76; 1008 hold buffers
+stream_grt_01,2026-12-20,stream,grt,-9.4,-9.6,10.1,0,,3778.1,25366,trial: layer adjustment 0.25 on M2 to M5; -74.3 ps before repair; 257127 um
+stream_grt_02,2026-12-20,stream,grt,-296.4,-38661.7,3.1,0,,,,stopped in repair: adjustments 0.45/0.35/0.15/0.15 gave 6% more wire; figures before repair
+stream_grt_03,2026-12-20,stream,grt,2.3,0.0,10.1,0,,3781.8,25415,adjustments 0.30/0.25/0.20/0.20; -101.5 ps before repair; 738 SLVT cells (2.9%)
+stream_route_01,2026-12-20,stream,route,,,,0,7,,,stopped at iteration 16: seven M5 spacing markers between signal pins and supply straps carried to the die edge

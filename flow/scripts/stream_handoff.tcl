@@ -10,7 +10,8 @@ source flow/stream/settings.tcl
 set corner       $::env(VIEW_CORNER)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
-set view_dir     $build_dir/views
+set database     [expr {[info exists ::env(FLOW_DATABASE)] ? $::env(FLOW_DATABASE) : "final/final.odb"}]
+set view_dir     $build_dir/[expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "views"}]
 
 suppress_message STA 1212
 suppress_message STA 1111
@@ -20,7 +21,7 @@ foreach vt {R L SL} {
   }
 }
 
-read_db $build_dir/final/final.odb
+read_db $build_dir/$database
 
 # ==========================================================================
 # Parasitics
@@ -61,5 +62,13 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/
 
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
-  file copy -force $build_dir/final/final.v $view_dir/$design.v
+  set physical_masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+        lappend physical_masters [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_masters $view_dir/$design.v
 }

@@ -16,12 +16,10 @@ if {![grt::have_routes]} {
 # Detailed route
 # ==========================================================================
 
-# A run that has not converged by the last iteration stops there with its
-# markers, so the cause can be read from the report
-set bottom_layer [lindex [split $signal_layers -] 0]
+# The layers are those of set_routing_layers (M2 to M5). A run that has not
+# converged by the last iteration stops there with its markers, so the
+# cause can be read from the report.
 detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
   -output_drc $build_dir/reports/6_route_drc.rpt \
   -output_maze $build_dir/reports/6_route_maze.log \
   -droute_end_iter 64 \
