@@ -14,3 +14,9 @@ stream_grt_01,2026-12-20,stream,grt,-9.4,-9.6,10.1,0,,3778.1,25366,trial: layer 
 stream_grt_02,2026-12-20,stream,grt,-296.4,-38661.7,3.1,0,,,,stopped in repair: adjustments 0.45/0.35/0.15/0.15 gave 6% more wire; figures before repair
 stream_grt_03,2026-12-20,stream,grt,2.3,0.0,10.1,0,,3781.8,25415,adjustments 0.30/0.25/0.20/0.20; -101.5 ps before repair; 738 SLVT cells (2.9%)
 stream_route_01,2026-12-20,stream,route,,,,0,7,,,stopped at iteration 16: seven M5 spacing markers between signal pins and supply straps carried to the die edge
+top_place_05,2026-12-20,top,place,,,,,,,,failed: DPL-0017 on u_axis/g_entry[0].entry[58] when the fenced group fell back to brick placement; first merge restructure; region 91.2 um wide
+top_place_06,2026-12-20,top,place,-155.6,-1537.5,-82.1,,,29273.6,9909,estimate; merge with one-hot turn and registered read and pop; worst path lane flag to FIFO release into the free-word adder
+top_place_07,2026-12-20,top,place,-183.0,-3900.1,-83.9,,,29281.7,9982,estimate; FIFO release counted a cycle late; lane flags selected by the move last; worst path u_stream0/dec_valid into a lane mark queue
+top_place_08,2026-12-20,top,place,,,,,,,,failed: DPL-0036 on repeater wire1929 of u_stream0/scan_out[3] placed over payload buffer 1 inside the fence
+top_place_09,2026-12-20,top,place,-95.3,-2121.5,-81.6,,,29277.8,9927,estimate; FIFO end queue compares every entry; worst path u_stream3/dec_valid into a lane mark queue
+top_place_10,2026-12-20,top,place,-159.2,-5881.1,-83.6,,,29288.4,10042,estimate; lane full flag registered; merge paths 47.5 ps or more; worst path u_stream0/dec_valid into a lane mark queue
