@@ -20,3 +20,4 @@ top_place_07,2026-12-20,top,place,-183.0,-3900.1,-83.9,,,29281.7,9982,estimate; 
 top_place_08,2026-12-20,top,place,,,,,,,,failed: DPL-0036 on repeater wire1929 of u_stream0/scan_out[3] placed over payload buffer 1 inside the fence
 top_place_09,2026-12-20,top,place,-95.3,-2121.5,-81.6,,,29277.8,9927,estimate; FIFO end queue compares every entry; worst path u_stream3/dec_valid into a lane mark queue
 top_place_10,2026-12-20,top,place,-159.2,-5881.1,-83.6,,,29288.4,10042,estimate; lane full flag registered; merge paths 47.5 ps or more; worst path u_stream0/dec_valid into a lane mark queue
+stream_route_02,2026-12-20,stream,route,,,,0,0,,,straps ending at the core edge; detailed route converged to 0 violations in 1 h 08 min on 8 threads; timing after extraction not yet read

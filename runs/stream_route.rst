@@ -3,9 +3,9 @@
 .. Run record: global and detailed route of the partition
 .. ==========================================================================
 
-=====================================================
+======================================================
 Run record: global and detailed route of the partition
-=====================================================
+======================================================
 
 The partition with its clock trees (``5_cts.odb``) was routed globally by
 ``flow/scripts/stream_grt.tcl`` on M2 to M5, repaired on the routed
@@ -97,3 +97,18 @@ after legalization).
 
 Not checked here: timing on extracted parasitics, which the final stage
 and the sign-off run give.
+
+3. Detailed route, second run
+=============================
+
+With the M5 straps ending at the core edge (``stream_pdn.tcl``), the
+partition was placed, given its trees and routed again. The detailed route
+converged with no violation after 1 h 08 min on eight threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 07:32:50, elapsed time = 01:07:44, memory = 8878.77 (MB), peak = 11431.03 (MB)
+
+Timing after extraction, the GDS, the views and the full sign-off run were
+not reached in this run record.

@@ -35,7 +35,7 @@ abstract are estimates.
 | SLVT share of cells | <= 35% | 2.9% (partition) | `runs/stream_route.rst` |
 | Starting utilization, partition / top logic | 52% / 54% | 51.2% / 53.9% | `doc/floorplan.rst` |
 | Static IR drop, partition / top | 1.0% / 1.5% | not yet measured | - |
-| DRC, LVS, routing | clean | partition in detailed routing; top not routed | `runs/stream_route.rst` |
+| DRC, LVS, routing | clean | partition routed with 0 router markers (217,414 um, DRC and LVS not yet run); top not routed | `runs/stream_route.rst` |
 
 ## What is closed and what is open
 
