@@ -46,13 +46,13 @@ constraints by mode, the flow from synthesis through placement at both
 levels, the partition's clock trees, the scan chains with their shift
 simulation, and CI.
 
-Open: detailed routing, GDS, hand-off views and the full sign-off run of
-the partition (global route meets timing; the first detailed route left
-seven M5 spacing markers between pins and supply straps, and the grid was
-changed and the partition routed again); the top's clock tree, routing and
-sign-off; top-level timing (-65.6 ps after placement on the merge's turn
-path); coverage; IR drop and flat timing across the hierarchy. Every open
-item stands in `signoff/pending` with its figure or the reason it has none.
+Open: the partition's GDS, hand-off views and full sign-off run (its
+detailed route converged with no marker at the second attempt, after the
+supply straps were cut back from the pin margin); the top's clock tree,
+routing and sign-off; top-level timing (-65.6 ps after placement, see
+`signoff/pending`); coverage; IR drop and flat timing across the hierarchy;
+RTL freeze. Every open item stands in `signoff/pending` with its figure or
+the reason it has none.
 
 ## Tools
 
