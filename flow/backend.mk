@@ -30,9 +30,12 @@ $(STREAM_BUILD)/6_route.odb: $(STREAM_BUILD)/6_grt.odb \
                              $(call stamp,stream_6_route_odb,flow/scripts/stream_route.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,6_route,stream_route)
 
-# The ECO stage works on the routed database and writes its own copy, which
-# the final stage reads when it exists
-$(STREAM_BUILD)/6_eco.odb: $(STREAM_BUILD)/6_route.odb \
+# The ECO stage works on the routed database with its extracted parasitics
+# and writes its own copy, which the final stage reads when it exists
+$(STREAM_BUILD)/6_route.spef: $(STREAM_BUILD)/6_route.odb $(call stamp,stream_6_route_spef,flow/scripts/stream_extract.tcl)
+	$(call flow_stage,stream,6_extract,stream_extract,FLOW_DATABASE=6_route.odb FLOW_OUTPUT=6_route.spef)
+
+$(STREAM_BUILD)/6_eco.odb: $(STREAM_BUILD)/6_route.odb $(STREAM_BUILD)/6_route.spef \
                            $(call stamp,stream_6_eco_odb,flow/scripts/stream_eco.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,6_eco,stream_eco)
 

@@ -20,4 +20,8 @@ top_place_07,2026-12-20,top,place,-183.0,-3900.1,-83.9,,,29281.7,9982,estimate; 
 top_place_08,2026-12-20,top,place,,,,,,,,failed: DPL-0036 on repeater wire1929 of u_stream0/scan_out[3] placed over payload buffer 1 inside the fence
 top_place_09,2026-12-20,top,place,-95.3,-2121.5,-81.6,,,29277.8,9927,estimate; FIFO end queue compares every entry; worst path u_stream3/dec_valid into a lane mark queue
 top_place_10,2026-12-20,top,place,-159.2,-5881.1,-83.6,,,29288.4,10042,estimate; lane full flag registered; merge paths 47.5 ps or more; worst path u_stream0/dec_valid into a lane mark queue
-stream_route_02,2026-12-20,stream,route,,,,0,0,,,straps ending at the core edge; detailed route converged to 0 violations in 1 h 08 min on 8 threads; timing after extraction not yet read
+stream_route_02,2026-12-20,stream,route,-48.1,-3298.6,4.6,0,0,3781.8,25415,straps end at the core edge; converged at iteration 39 in 70 min; extracted timing of the final stage
+stream_signoff_01,2026-12-20,stream,signoff,-48.1,-3299.0,5.0,0,0,3781.8,25415,FAIL slack (func SS) and electrical (2 slews; no buffer on core_rst_n rx_rst_n scan_in[0]); gatesim fails on both netlists (bench); IR 0.23%
+stream_eco_01,2026-12-20,stream,eco,5.2,0.0,6.5,,,,,failed: sizing and buffers on route_02 made the router redo the design; stopped by DRT-1231 (pin without access) after 38 min
+stream_eco_02,2026-12-20,stream,eco,10.6,0.0,3.3,,0,,,trial on route_02: 316 logic cells to a faster Vt and no new route; sign-off slack passes; port buffers still missing
+stream_grt_04,2026-12-20,stream,grt,45.7,0.0,10.0,0,,3785.9,25451,port buffers on core_rst_n rx_rst_n scan_in[0]; setup margin 45 ps and slew margin 10%; SDFH sizes open; 2407 SLVT cells (9.5%)

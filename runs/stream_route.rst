@@ -101,14 +101,26 @@ and the sign-off run give.
 3. Detailed route, second run
 =============================
 
-With the M5 straps ending at the core edge (``stream_pdn.tcl``), the
-partition was placed, given its trees and routed again. The detailed route
-converged with no violation after 1 h 08 min on eight threads:
+With the M5 straps ending at the core edge, the detailed route converged
+with no violation after 1 h 08 min on eight threads. The last two markers
+were between the rx_clk pin and the signal pins one M5 track either side
+of it: the tree builder gives the clock's root net double spacing, which
+those pins cannot give. The router cleared them by iteration 39, after
+about 20 minutes of short iterations.
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO DRT-0267] cpu time = 07:32:50, elapsed time = 01:07:44, memory = 8878.77 (MB), peak = 11431.03 (MB)
+   [INFO DRT-0199]   Number of violations = 10002.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2621.      (iteration 1)
+   [INFO DRT-0199]   Number of violations = 2452.      (iteration 2)
+   [INFO DRT-0199]   Number of violations = 127.       (iteration 3)
+   [INFO DRT-0199]   Number of violations = 7.         (iteration 4)
+   violation type: Metal Spacing
+     srcs: net:phy_sample[6] net:rx_clk
+     bbox = (33.6720, 0.0000) - (33.6960, 0.1310) on Layer M5
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 39)
+   [INFO DRT-0267] cpu time = 07:32:50, elapsed time = 01:07:44
 
-Timing after extraction, the GDS, the views and the full sign-off run were
-not reached in this run record.
+Extraction of the filled database then read 50 ps worse than the global
+route's estimate, and the sign-off run found three ports without a buffer.
+Both led to a third route (``runs/stream_signoff.rst``).

@@ -15,8 +15,12 @@ set block [ord::get_db_block]
 
 # Every row is filled and the taps stay, as the layout checks expect. Plain
 # fillers only: decap cells carry M1 shapes that can break spacing to wires
-# routed before them.
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# routed before them. Each Vt has its own fillers, so that a gap takes the
+# implant of the cells beside it.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $fillers
 check_placement -verbose
 

@@ -12,6 +12,30 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # ==========================================================================
+# Port buffers
+# ==========================================================================
+
+# Placement repair buffered every input but these, whose loads sit near
+# their pins. Each gets a buffer just inside the core below its pin, as
+# every port that switches needs one.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach port {core_rst_n rx_rst_n scan_in[0]} {
+  set bterm   [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  if {[$pin_box yMin] > [$core yMax]} {
+    set y [expr {[ord::dbu_to_microns [$core yMax]] - 0.5}]
+  } else {
+    set y [expr {[ord::dbu_to_microns [$core yMin]] + 0.5}]
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets $port] -location [list $x $y] \
+    -buffer_name port_buffer_[regsub -all {[][]} $port _]
+}
+source flow/scripts/region_members.tcl
+detailed_placement
+
+# ==========================================================================
 # Global route
 # ==========================================================================
 
@@ -42,18 +66,24 @@ report_tns -digits 1
 # ==========================================================================
 
 # Each repair moves cells, so the nets that moved are routed again
-# incrementally before the next estimate
-repair_design
+# incrementally before the next estimate. Slews keep 10% below the limit,
+# since two pins came out 1% over it after extraction.
+set slew_margin 10
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 source flow/scripts/region_members.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion_design.rpt
 
+# Extraction of the routed partition read 50 ps worse on the decoder's
+# layer update than these estimates (runs/stream_signoff.rst), so setup is
+# repaired with that much margin. Flops may be sized too: their larger
+# SDFH sizes are dont_use only to keep synthesis off scan flops.
 estimate_parasitics -global_routing
-set setup_margin 5
-unset_dont_use [get_lib_cells *_SL]
+set setup_margin 45
+unset_dont_use [get_lib_cells {*_SL SDFH*}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-set_dont_use [get_lib_cells *_SL]
+set_dont_use [get_lib_cells {*_SL SDFH*}]
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -verbose
 
@@ -65,10 +95,10 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_c
 # Legalizing and rerouting the repaired nets leaves a few slews and some
 # slack behind, so one more round follows on the final routes
 estimate_parasitics -global_routing
-repair_design
-unset_dont_use [get_lib_cells *_SL]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-set_dont_use [get_lib_cells *_SL]
+repair_design -slew_margin $slew_margin
+unset_dont_use [get_lib_cells {*_SL SDFH*}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+set_dont_use [get_lib_cells {*_SL SDFH*}]
 
 global_route -start_incremental
 source flow/scripts/region_members.tcl
