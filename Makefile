@@ -65,6 +65,7 @@ scan-top:
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/signoff.mk
 
 # --------------------------------------------------------------------------
 # Continuous integration

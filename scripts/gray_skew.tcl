@@ -6,7 +6,19 @@
 set stage_input [expr {[info exists ::env(FLOW_DATABASE)] ? $::env(FLOW_DATABASE) : "4_place.odb"}]
 source flow/scripts/load.tcl
 
-estimate_parasitics -placement
+# The final database is timed on its extracted parasitics, any other on
+# placement estimates
+set spef $build_dir/[file rootname $stage_input].spef
+if {[file exists $spef]} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  puts "gray_skew: parasitics from $spef"
+} elseif {[string match final/* $stage_input]} {
+  error "gray_skew: $spef is missing"
+} else {
+  estimate_parasitics -placement
+  puts "gray_skew: parasitics estimated from placement"
+}
 
 # Each bit's delay is its bound less its slack: launch clock to the first
 # synchronizer stage, clock latency left out, setup time included, as the

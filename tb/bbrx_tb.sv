@@ -413,6 +413,14 @@ module bbrx_tb;
   bit  frame_delivered = 1'b0;
   bit  check_outputs_zero = 1'b0;
 
+  // The core side's registers have synchronous resets behind a two-stage
+  // synchronizer, so the outputs are undefined until core_rst_n has been
+  // low for three core_clk edges. On a netlist that starts with random or
+  // all-ones registers they can show a transfer in that time; nothing
+  // before the first reset has acted is counted.
+  int  core_reset_edges = 0;
+  bit  core_reset_acted = 1'b0;
+
   real window_start_ns = 0.0;
   real window_end_ns = 0.0;
 
@@ -500,7 +508,16 @@ module bbrx_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (clocks_set) begin
+    if (!core_rst_n && core_reset_edges < 3) begin
+      core_reset_edges++;
+    end
+    if (core_reset_edges >= 3) begin
+      core_reset_acted <= 1'b1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (clocks_set && core_reset_acted) begin
       // A transfer offered and not taken stays as it is
       if (held_valid) begin
         if (!m_axis_tvalid || m_axis_tdata != held_data || m_axis_tkeep != held_keep
