@@ -121,13 +121,14 @@ set_output_delay {*}$apb_clock  -min 0    [get_ports {scan_out[32]}]
 # ==========================================================================
 
 # Each reset is asynchronous and enters only two-flop synchronizers (the
-# partitions hold their own). It is launched on the clock of those
-# synchronizers, so that the path is timed at all, and a bound of 600 ps
-# replaces the cycle, with no hold check.
-set_input_delay {*}$core_clock 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_clock  0 [get_ports apb_rst_n]
+# partitions hold their own). It is launched at the ideal edge of the
+# synchronizers' clock, so that the path is timed at all and its 600 ps
+# bound counts from the port, with no hold check. Against the mean register
+# arrival, the tree's latency would use up most of the bound.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk  0 [get_ports apb_rst_n]
 foreach stream {0 1 2 3} {
-  set_input_delay {*}[at_mean_arrival rx_clk$stream] 0 [get_ports rx_rst${stream}_n]
+  set_input_delay -clock rx_clk$stream 0 [get_ports rx_rst${stream}_n]
 }
 set_max_delay 600 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst*_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst*_n apb_rst_n}]

@@ -83,10 +83,10 @@ set_output_delay {*}$apb_clock -min 0    [get_ports {apb_prdata* apb_pready apb_
 
 # Resets stay asynchronous in shift, each into two-flop synchronizers:
 # launched on their clock, a 600 ps bound and no hold check
-set_input_delay {*}$core_clock 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_clock  0 [get_ports apb_rst_n]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock apb_clk  0 [get_ports apb_rst_n]
 foreach stream {0 1 2 3} {
-  set_input_delay {*}[at_mean_arrival rx_clk$stream] 0 [get_ports rx_rst${stream}_n]
+  set_input_delay -clock rx_clk$stream 0 [get_ports rx_rst${stream}_n]
 }
 set_max_delay 600 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst*_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n rx_rst*_n apb_rst_n}]
