@@ -65,7 +65,9 @@ scan-top:
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include flow/top_backend.mk
 -include flow/signoff.mk
+-include flow/hierarchy.mk
 
 # --------------------------------------------------------------------------
 # Continuous integration
@@ -81,10 +83,10 @@ ci-checks:
 	$(MAKE) -j4 --output-sync=target ci-function-stream ci-function-top ci-flow ci-own
 
 ci-function-stream:
-	$(SIGNOFF) run signoff/bbrx_stream.toml -j 4 --only lock,design,bench,mutants --out build/ci/bbrx_stream
+	$(SIGNOFF) run signoff/bbrx_stream.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/bbrx_stream
 
 ci-function-top:
-	$(SIGNOFF) run signoff/bbrx_top.toml -j 4 --only lock,design,bench,mutants --out build/ci/bbrx_top
+	$(SIGNOFF) run signoff/bbrx_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/bbrx_top
 
 ci-flow:
 	$(MAKE) stream-ci FLOW_THREADS=6

@@ -36,6 +36,7 @@ module bbrx_tb;
   localparam int CUT_NONE  = 0;
   localparam int CUT_CLOSE = 1;
   localparam int CUT_OPEN  = 2;
+  localparam int CUT_DROP  = 3;
 
   // ------------------------------------------------------------------------
   // Design under test
@@ -171,13 +172,18 @@ module bbrx_tb;
   // Clocks
   // ------------------------------------------------------------------------
 
+  // A core clock held low until core_hold_until_ns stands for a stopped PLL
+  real core_hold_until_ns = 0.0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 0.868;
     end
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || $realtime >= core_hold_until_ns) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -451,11 +457,20 @@ module bbrx_tb;
     end
   endtask
 
+  // A frame dropped whole leaves no transfer at all
+  task automatic pass_dropped_frames();
+    while (frame_offset == 0 && frame_index < frame_count && cut_mode[frame_index] == CUT_DROP) begin
+      $display("%0.1f ns frame %0d dropped whole as expected", $realtime, frame_index);
+      frame_index++;
+    end
+  endtask
+
   task automatic check_transfer();
     logic [75:0] expected;
     logic [63:0] mask;
     bit          agrees;
 
+    pass_dropped_frames();
     if (frame_index >= frame_count) begin
       fail($sformatf("transfer after the last expected frame: tdata %h tkeep %h tlast %b", m_axis_tdata, m_axis_tkeep, m_axis_tlast));
       return;
@@ -812,6 +827,26 @@ module bbrx_tb;
     apb_expect(ADDR_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after core reset");
     apb_cycles(20);
     check_phase_requests();
+
+    // Core reset asserted in the access phase of a write
+    fork
+      apb_access(1'b1, ADDR_THRESHOLD, 32'h33, 4'hF, 1'b0, rdata, error);
+      begin
+        repeat (2) begin
+          @(posedge apb_clk);
+        end
+        core_rst_n <= 1'b0;
+      end
+    join
+    if (!error) begin
+      fail("write cut by a core reset completed without pslverr");
+    end
+    apb_cycles(6);
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    apb_cycles(8);
+    apb_expect(ADDR_THRESHOLD, 32'd48, "THRESHOLD after a core reset during its write");
+    check_phase_requests();
   endtask
 
   task automatic check_phase_requests();
@@ -983,6 +1018,48 @@ module bbrx_tb;
   endtask
 
 
+  // Core clock stopped for 40 ns while every rx_clk runs, so each elastic
+  // buffer fills and drops groups. The flags stay until the buffer's own
+  // reset, which an rx reset of streams 0 and 1 gives.
+  task automatic check_overflow();
+    logic [31:0] rdata;
+
+    apb_write(ADDR_IRQ_STATUS, 32'h1FFF);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS before the core clock stops");
+    @(posedge core_clk);
+    core_hold_until_ns = $realtime + 40.0;
+    apb_cycles(10);
+    apb_read(ADDR_STATUS, rdata);
+    if (rdata[7:4] != 4'hF || rdata[11:8] != 4'h0) begin
+      fail($sformatf("STATUS %h after the core clock stopped, expected overflow and no underflow on every stream", rdata));
+    end
+    apb_read(ADDR_IRQ_STATUS, rdata);
+    if (rdata[11:8] != 4'hF) begin
+      fail($sformatf("IRQ_STATUS %h misses overflow events after the core clock stopped", rdata));
+    end
+
+    for (int s = 0; s < 2; s++) begin
+      @(posedge rx_clk[s]);
+      rx_rst_n[s] <= 1'b0;
+    end
+    apb_cycles(2);
+    for (int s = 0; s < 2; s++) begin
+      @(posedge rx_clk[s]);
+      rx_rst_n[s] <= 1'b1;
+    end
+    apb_cycles(10);
+    apb_read(ADDR_STATUS, rdata);
+    if (rdata[7:4] != 4'hC || rdata[11:8] != 4'h0) begin
+      fail($sformatf("STATUS %h after rx resets of streams 0 and 1, expected overflow on 2 and 3 only", rdata));
+    end
+    apb_read(ADDR_IRQ_STATUS, rdata);
+    if (rdata[11:8] != 4'hF) begin
+      fail($sformatf("IRQ_STATUS %h lost overflow events at an rx reset", rdata));
+    end
+    apb_write(ADDR_IRQ_STATUS, 32'h0F00);
+    apb_expect(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing the overflow events");
+  endtask
+
   // ------------------------------------------------------------------------
   // Bursts built from the decoder vectors
   // ------------------------------------------------------------------------
@@ -992,6 +1069,14 @@ module bbrx_tb;
   localparam int SYNC_END       = ANALOG_SYMBOLS + 1024;
   localparam int BURST_SYMBOLS  = SYNC_END + 1024 + 336 + GAP_SYMBOLS;
   localparam int LEAD_IN        = 17;
+
+  // The signaling field ends 2048 symbols after the digital training starts
+  localparam int SIGNAL_END_LINES = 512;
+
+  // An rx reset from 6 to 22 lines after the signaling field is seen after
+  // the stream's check and before a stream 64 symbols behind reports, so
+  // the reset runs place it at 14 lines
+  localparam int SIGNAL_RESET_DELAY = 14;
 
   int         tx_phase;
   int         tx_symbols;
@@ -1111,9 +1196,10 @@ module bbrx_tb;
   // stream has 15 such chips inverted, and its words stay valid.
   //
   // The first rate-3/4 frame is decoded with an iteration limit of 11, set
-  // before its sync and set back to 12 during its payload. Its codewords
-  // that need 12 iterations then fail, and their words, which only the
-  // model could predict, are not compared.
+  // before its sync and set back during its payload. Its codewords that
+  // need 12 iterations then fail, and their words, which only the model
+  // could predict, are not compared. The limit is programmed as 0 before
+  // and as 15 after that frame, and both act as 12.
   task automatic build_decoder_case();
     int          rate_list [2][12];
     int          rate_size [2];
@@ -1156,7 +1242,7 @@ module bbrx_tb;
     cfg_mem[0] = 32'hF;
     cfg_mem[1] = 32'hE4;
     cfg_mem[2] = 32'd48;
-    cfg_mem[3] = 32'd12;
+    cfg_mem[3] = 32'd0;
     for (int s = 0; s < 4; s++) begin
       tx_phase = s;
       tx_symbols = 0;
@@ -1290,6 +1376,12 @@ module bbrx_tb;
     if (burst_found[s] < count) begin
       fail($sformatf("stream %0d: %0d bursts found in the PHY file, %0d needed", s, burst_found[s], count));
       stop_failed();
+    end
+    for (int b = 0; b < count; b++) begin
+      if (burst_digital[s][b] < 0) begin
+        fail($sformatf("stream %0d: no digital training found in burst %0d", s, b));
+        stop_failed();
+      end
     end
   endtask
 
@@ -1432,6 +1524,26 @@ module bbrx_tb;
       end
       "reset_apb": begin
         schedule_rx_reset(0, 0);
+
+        // In frame 2 stream 1 resets just after its signaling field and
+        // stream 3 halfway through its own, so stream 3 reports no word and
+        // the frame is dropped whole
+        rx_reset_on[1] = burst_digital[1][2] + SIGNAL_END_LINES + SIGNAL_RESET_DELAY;
+        rx_reset_off[1] = rx_reset_on[1] + 300;
+        rx_reset_on[3] = burst_digital[3][2] + SIGNAL_END_LINES - 128;
+        rx_reset_off[3] = rx_reset_on[3] + 300;
+        cut_mode[2] = CUT_DROP;
+        expected_dropped++;
+      end
+      "skew64": begin
+        // Stream 0 leads stream 1 by 67 symbols. Reset just after its
+        // signaling field of frame 1, it gives its abort mark before stream
+        // 1 reports, so the frame is accepted and closed at once.
+        need_bursts(0, 2);
+        rx_reset_on[0] = burst_digital[0][1] + SIGNAL_END_LINES + SIGNAL_RESET_DELAY;
+        rx_reset_off[0] = rx_reset_on[0] + 300;
+        cut_mode[1] = CUT_CLOSE;
+        cuts_expected++;
       end
       "backpressure": begin
         cut_mode[1] = CUT_CLOSE;
@@ -1498,7 +1610,7 @@ module bbrx_tb;
           wait_line(0, limit_line_on);
           apb_write(ADDR_ITER_LIMIT, 32'd11);
           wait_line(0, limit_line_off);
-          apb_write(ADDR_ITER_LIMIT, 32'd12);
+          apb_write(ADDR_ITER_LIMIT, 32'd15);
         end
         scenario_done = 1'b1;
       end
@@ -1506,6 +1618,7 @@ module bbrx_tb;
 
     // Watchdog
     while ((frame_index < frame_count || !scenario_done) && $realtime < limit_ns) begin
+      pass_dropped_frames();
       #(100.0);
     end
     if (!scenario_done) begin
@@ -1542,6 +1655,9 @@ module bbrx_tb;
       end
     end
     check_phase_requests();
+    if (test_name == "reset_rx") begin
+      check_overflow();
+    end
 
     // Sustained rate over transfers 100 to 2368 of the 19200-byte frame,
     // nine repeats of the 252-word pattern in which every stream completes
