@@ -180,8 +180,11 @@ shared machine and not of the CI runner.
 7. Mutants
 ==========
 
-The mutant check was run once more at the end on the final bench, with the
-commands below.
+7.1 Survivors of the first run
+------------------------------
+
+The mutant check was run at the end of the coverage work on that bench, with
+the commands below.
 
 .. code-block:: text
 
@@ -213,8 +216,211 @@ bbrx_top       101       ``bbrx_apb_regs.sv:343``: ``frame_event[2]`` stuck at 1
 bbrx_top       110       ``bbrx_phy_capture.sv:63``: ``toggle_seen`` of stream 3 stuck at 0
 =============  ========  ==========================================================================
 
+7.2 New checks
+--------------
+
+Each survivor was traced through the RTL to the ports of the level and then
+to what the specification lets the bench see. Four of them break a
+specified behaviour, and the bench now checks it in an existing run. The
+table below gives the mutant, the behaviour it breaks and the new check.
+
+=================  ==============================================  ==================================================
+Mutant             Behaviour broken                                New check, run
+=================  ==============================================  ==================================================
+stream 36          Bit 515 (rate 1/2, block column 12, two         decoder: two last rate-1/2 frames of copies of
+                   checks) never flips, so a single error there    clean codeword 0 with a few errors each, decoded
+                   is not corrected                                with ITER_LIMIT = 2. Copies that the reference
+                                                                   model corrects in two layer cycles must decode
+                                                                   without a CW_FAIL count or frame error. Three
+                                                                   copies carry an error on bit 515.
+top 21             Bit 390 of stream 2 adds one to its count       decoder, first new frame: stream 2's copy has an
+                   when its row-1 and row-2 checks agree, so with  error on bit 13, which the reference model
+                   only its row-5 check unsatisfied it flips       corrects in two layer cycles and the mutant in
+                   wrongly and needs a third layer cycle           three
+top 29             Bit 266 of stream 1 sees its row-4 check        decoder, first new frame: stream 1's copy has
+                   inverted, so it misses a vote of 3 of 4 and     errors on bits 7 and 63, corrected in two layer
+                   wrongly takes a vote of 2 of 4                  cycles by the reference model
+top 110            Stream 3 acknowledges every second phase        errors: stream 3's second request is caught on
+                   request as it starts, so ``sts_phase_busy``     its pins and rx_clk3 is stopped for 400 ns.
+                   clears while the request is still on the        PHASE must show stream 3 busy, a PHASE write
+                   pins                                            meanwhile must be ignored, and PHASE reads 0 once
+                                                                   the request has ended
+=================  ==============================================  ==================================================
+
+The error patterns were found with a short script, not kept in the
+repository, that applies the decoding rule of the specification (Section 3,
+R = 8) with each mutant's change on its bit. The reference model's own
+decoder (``ldpc.decoder("1/2", 8).decode``) was then run on each pattern at
+limits 2 and 12. The table below gives the copies and their results.
+
+======  ==============  ======================  ===========================  ============
+Copy    Errors (bits)   Model, limit 2          Streams, first / second      Expected
+                                                new frame
+======  ==============  ======================  ===========================  ============
+0       515             success, 2 cycles       0, 3 / 1                     decodes
+1       7, 63           success, 2 cycles       1 / 2                        decodes
+2       13              success, 2 cycles       2 / 3                        decodes
+3       266, 517        failure, 2 cycles,      none / 0                     fails
+                        decisions all right
+======  ==============  ======================  ===========================  ============
+
+Copy 3 needs a third, clean layer cycle to succeed (3 cycles at limit 12),
+so at a limit of 2 it must fail although its decisions are already right.
+Every copy therefore delivers the words of codeword 0 from ``info.hex``, and
+the second new frame carries the frame-error bit and one more CW_FAIL0
+count. The two frames add 40 transfers to the decoder run (548 in 23
+frames), and ``MAX_LINES`` of the bench went from 16,384 to 17,408 lines to
+hold the longer PHY files (16,708 lines).
+
+A first version of the bench had only the first new frame. Its re-run of
+the top's mutants caught 21, 29 and 110 but lost mutant 11, which inverts
+bit 3 of the upper half of CRC_ERRORS at each count. That mutant is caught
+only by a run that ends with an odd CRC_ERRORS count, and the one new frame
+had made the decoder run's count even (22). With the second frame it is 23
+again. This catch rests on a parity and is weak.
+
+Each new check was seen to fail on the mutant that it answers, with the
+bench built on the mutated design of the check and run alone through its
+``+signoff_mutant`` number, and in the final mutant runs (Section 7.4).
+The final runs reported, for example, ``frame 21 transfer 19: got ...
+tuser 11, expected ... tuser 01`` and ``CW_FAIL2 reads 0000000a, expected
+00000009`` for top mutant 21, ``PHASE while stream 3 holds its request with
+rx_clk3 stopped reads 00000000, expected 00000008`` for top mutant 110 and
+``CRC_ERRORS reads 00080017, expected 00000017`` for top mutant 11. The
+expectation for copy 3 was seen to fail once on a copy of the bench that
+expected it to decode, with ``frame 22 transfer 19: got ... tuser 11,
+expected ... tuser 01`` and ``CW_FAIL0 reads 00000009, expected
+00000008``.
+
+7.3 Survivors that no bench output can show
+-------------------------------------------
+
+The other eight survivors change nothing that the specification defines at
+the top's ports, or change it only after a count that no short run reaches.
+No proof was run for any of them except the exhaustive check named for top
+mutant 27. The reasoning for each is given below.
+
+Stream mutant 20 turns ``sig_error`` into a pulse: it is written as usual
+when ``check_done`` is set and is 0 in every other cycle, where it used to
+hold. ``sig_valid`` is registered from the same ``check_done``, so in every
+cycle with ``sig_valid`` = 1 both versions give the same ``sig_error``. The
+port is defined only with ``sig_valid`` (interface, Section 2), and the top
+reads it only as ``sig_valid & sig_error`` (``sig_fail`` of the register
+file) and through ``sig_take`` of the deskew lane, which also needs
+``sig_valid``. The partition's port changes between pulses, but the top's
+outputs cannot.
+
+Stream mutant 23 adds the fail mark of the held bytes to a word that starts
+with an empty hold (``fill`` = 0). ``hold_fail`` is cleared at ``frm_start``
+and is set only by a chunk of a failed codeword in the same frame, which has
+already marked its own word with ``dec_cw_fail``. The mutant therefore only
+adds ``dec_cw_fail`` to later words of a frame in which the same stream has
+already delivered a marked word. The top keeps one fail flag per frame and
+stream (``frame_cw_fail`` of the deskew lane) and turns it into the frame's
+frame-error bit, so no top output changes.
+
+Stream mutant 31 also writes group 45 into bank 0 while bank 1 is being
+filled. Bank 0 is then the bank under decode, but the decoder reads it only
+in the load cycle and while it runs, at most 12 layer cycles, since the
+iteration limit is forced to 12 when it is 0 or above 12. Group 45 of the
+next codeword comes at least 45 groups, and so 45 cycles, after the swap.
+Bank 0 is written again in full, groups 0 to 83 without an abort between
+them, before it is swapped in once more. The extra write is therefore never
+read.
+
+Stream mutant 91 lets the packer accept chunks outside a frame. The only
+chunks that come then are the padding chunks of a frame's last codeword,
+after its ``dec_eof`` word, because an abort mark waits until no codeword is
+pending or in a chunk walk. Those chunks can give words with ``dec_valid``
+and no mark, within eight cycles of ``dec_eof``. By then the deskew lane is
+back in its idle state, where it ignores ``dec_valid``, and the next
+signaling word is more than 2,000 symbols away. ``frm_start`` clears
+``fill``, ``hold_fail`` and ``word_number`` for the next frame. The
+partition's port shows the extra words, but the top's outputs cannot.
+
+Stream mutant 96 sets bit 7 of ``sig_group`` when the signaling field ends
+in a reset or a gap. ``sig_group`` reaches the outputs only through
+``held_group`` and the chip registers, which count only with
+``chip_valid``. ``held_chip`` is 0 in the cycle of that exit and while the
+state is not SIGNAL, and the next ``sync_take`` clears ``sig_group`` one
+cycle before the state returns to SIGNAL. No chip is taken with the changed
+value, so no output of the partition changes.
+
+Top mutant 13 keeps stream 1's ``phase_toggle`` through a core reset. The
+core reset clears ``phase_code`` in both versions, so the rx side either
+sees no toggle, or sees one with code 00, which it acknowledges without a
+request. The PHY pins therefore carry the same requests. ``sts_phase_busy``
+differs only until that acknowledgement has come back, about three rx_clk
+and four core_clk cycles (about 7 ns) after the reset acts, and
+``core_rst_n`` must be held for three apb_clk cycles (30 ns), during which
+PHASE cannot be read. With rx_clk1 stopped over the core reset the
+difference lasts until the clock returns, but then which version reads
+busy depends on the handshake's phase before the reset, and the
+specification defines the busy bit in neither case. No specified output
+separates the two, so no check was added.
+
+Top mutant 27 turns the compared ``DEGREE`` of one vote bit from 4 into 5.
+The other side of the comparison is ``2 * count``, which is even, and
+``2 * count > 4`` equals ``2 * count > 5`` for every value. An exhaustive
+check of the 16 values of the 4-bit count ran in Python and agreed. The
+mutant changes no output.
+
+Top mutant 101 lets the upper half of CRC_ERRORS count in every cycle while
+the lower half is full, instead of only with a CRC-error frame.
+``frame_low_full[2]`` is set only by the 65,535th CRC-error frame after a
+core reset. Bursts are at least 800 core cycles apart, so that takes over
+45 ms of simulated time. The bench simulates 5 to 11 us a second, so one
+such run would take over an hour, against 40 s for all twelve runs. This
+is the long counter that no short test reaches.
+
+7.4 Figures
+-----------
+
+The final bench was run at both levels with the commands below, one after
+the other on a shared machine. Each run holds the mutant and the coverage
+check together, so both are judged on the same build of the bench.
+
+.. code-block:: text
+
+   signoff run signoff/bbrx_stream.toml --only design,bench,coverage,mutants -j 3 --out build/mut/bbrx_stream
+   signoff run signoff/bbrx_top.toml    --only design,bench,coverage,mutants -j 3 --out build/mut/bbrx_top
+
+Both gave SIGNOFF PARTIAL with every group that ran passed. The table below
+gives the mutant counts against the first run, each from ``report.json`` of
+its run folder.
+
+=============  ===============  ===============  ===============  ===============
+Level          All, before      All, after       Control, before  Control, after
+=============  ===============  ===============  ===============  ===============
+bbrx_stream    26 of 30         27 of 30         18 of 20         18 of 20
+bbrx_top       26 of 30         28 of 30         18 of 20         19 of 20
+=============  ===============  ===============  ===============  ===============
+
+The survivors are now stream mutants 20, 23, 31, 91 and 96 and top mutants
+13, 27 and 101 (Section 7.3). Line and branch coverage did not move: 99.241%
+(523 of 527) and 98.851% (172 of 174) in the partition, 99.278% (1100 of
+1108) and 99.045% (415 of 419) at the top.
+
+The table below gives the group times of the two runs. The machine was
+shared, so they vary by minutes between runs of the same bench.
+
+=============  =======  ========  ========  ===============
+Level          Bench    Coverage  Mutants   rtl_simulation_s
+=============  =======  ========  ========  ===============
+bbrx_stream    152 s    256 s     598 s     17.4 s
+bbrx_top       412 s    464 s     1177 s    15.3 s
+=============  =======  ========  ========  ===============
+
+The decoder run now ends at 23 us of simulated time instead of 22 us. The
+first version of the bench, with one new frame, was also run with
+``--only design,bench,mutants`` at both levels. It gave 27 of 30 and 18 of
+20 in the partition, and 27 of 30 (mutant 11 lost, Section 7.2) and 19 of
+20 at the top.
+
 8. Not checked
 ==============
 
-The gate-level runs (``gatesim``) were not run on the new stimulus. No
-survivor above was answered with a new test in this work.
+The gate-level runs (``gatesim``) were not run on the new stimulus. The
+reasoning of Section 7.3 was not proved by a tool, apart from the
+exhaustive check for top mutant 27. The CI targets, which run both levels
+side by side with -j 4, were not timed again with the new frames.

@@ -9,7 +9,7 @@ module bbrx_tb;
   // Constants
   // ------------------------------------------------------------------------
 
-  localparam int MAX_LINES    = 16384;
+  localparam int MAX_LINES    = 17408;
   localparam int MAX_FRAMES   = 4096;
   localparam int MAX_ERRORS   = 20;
   localparam real RX_NOMINAL_NS = 1000.0 / 864.0;
@@ -131,8 +131,8 @@ module bbrx_tb;
   localparam int CODEWORDS = 23;
   localparam int GROUPS    = 84;
 
-  logic [7:0]  cw_mem [CODEWORDS * GROUPS];
-  logic [31:0] meta_mem [CODEWORDS * 3];
+  logic [7:0]  cw_mem [(CODEWORDS + 4) * GROUPS];
+  logic [31:0] meta_mem [(CODEWORDS + 4) * 3];
   logic [63:0] info_mem [CODEWORDS * 8];
 
   int phy_len [4];
@@ -158,6 +158,7 @@ module bbrx_tb;
   bit    crc_unchecked [MAX_FRAMES];
   int    limit_line_on = -1;
   int    limit_line_off = -1;
+  int    derived_line_on = -1;
   int    cuts_expected = 0;
   int    threshold_override = -1;
   int    expected_phase [4][4];
@@ -352,6 +353,16 @@ module bbrx_tb;
   int phase_cycles [4];
   int phase_code [4];
   int phase_count [4][4];
+
+  // Stops rx_clk3 in the cycle after its armed request appears on the pins
+  bit phase_stop_armed = 1'b0;
+
+  always @(posedge rx_clk[3]) begin
+    if (phase_stop_armed && phase_req[3] != 2'b00) begin
+      rx_hold_until_ns[3] = $realtime + 400.0;
+      phase_stop_armed = 1'b0;
+    end
+  end
 
   for (genvar s = 0; s < 4; s++) begin : g_phase
     initial begin
@@ -787,11 +798,15 @@ module bbrx_tb;
     for (int n = 0; n < 4; n++) begin
       apb_write(ADDR_PHASE, 32'h0000_0001 | 32'(n << 4));
       apb_cycles(10);
+      if (n == 3) begin
+        phase_stop_armed = 1'b1;
+      end
       apb_write(ADDR_PHASE, 32'h0000_0002 | 32'(n << 4));
       apb_cycles(10);
       expected_phase[n][1] = 1;
       expected_phase[n][2] = 1;
     end
+    check_phase_busy_held();
     apb_write(ADDR_PHASE, 32'h0000_0020);
     apb_write(ADDR_PHASE, 32'h0000_0003);
     apb_cycles(10);
@@ -847,6 +862,30 @@ module bbrx_tb;
     apb_cycles(8);
     apb_expect(ADDR_THRESHOLD, 32'd48, "THRESHOLD after a core reset during its write");
     check_phase_requests();
+  endtask
+
+  // Stream 3's second request is caught on its pins and its rx_clk stopped
+  // there for 400 ns. The request has not ended, so PHASE must show the
+  // stream busy, and a request written meanwhile must be ignored.
+  task automatic check_phase_busy_held();
+    int cycles;
+    cycles = 0;
+    while (phase_stop_armed && cycles < 100) begin
+      apb_cycles(1);
+      cycles++;
+    end
+    if (phase_stop_armed) begin
+      phase_stop_armed = 1'b0;
+      fail("stream 3 sent no second phase request to stop its clock in");
+      return;
+    end
+    apb_expect(ADDR_PHASE, 32'h8, "PHASE while stream 3 holds its request with rx_clk3 stopped");
+    apb_write(ADDR_PHASE, 32'h0000_0031);
+    while ($realtime < rx_hold_until_ns[3]) begin
+      apb_cycles(1);
+    end
+    apb_cycles(10);
+    apb_expect(ADDR_PHASE, 32'h0, "PHASE after stream 3's clock returned");
   endtask
 
   task automatic check_phase_requests();
@@ -1200,16 +1239,31 @@ module bbrx_tb;
   // need 12 iterations then fail, and their words, which only the model
   // could predict, are not compared. The limit is programmed as 0 before
   // and as 15 after that frame, and both act as 12.
+  //
+  // Two last rate-1/2 frames carry copies of clean codeword 0 with the
+  // codeword-bit errors below, one copy per stream, and are decoded with an
+  // iteration limit of 2. The reference model (R = 8) corrects copies 0 to
+  // 2 in exactly two layer cycles, so they must decode without failure. A
+  // wrong vote count or flip threshold on bit 515, 266 or 390 costs a layer
+  // cycle or leaves the error, and the codeword then fails. Copy 3 has
+  // its decisions right after two layer cycles but no clean cycle yet, so
+  // it must fail. Every copy gives the words of codeword 0.
+  localparam int DERIVED_ERRORS [4][2] = '{'{515, -1}, '{7, 63}, '{13, -1}, '{266, 517}};
+  localparam int DERIVED_FRAMES [2][4] = '{'{0, 1, 2, 0}, '{3, 0, 1, 2}};
+
   task automatic build_decoder_case();
     int          rate_list [2][12];
     int          rate_size [2];
-    int          info_base [CODEWORDS];
+    int          info_base [CODEWORDS + 4];
     int          info_line;
-    int          frame_codeword [4];
+    int          frame_rate [CODEWORDS + 2];
+    int          frame_codeword [CODEWORDS + 2][4];
+    int          frame_total;
+    int          derived_frame;
     int          words;
-    int          frame;
     int          line;
     int          limit_frame;
+    int          air_bit;
     bit          failed;
     bit          unknown [4];
     logic [31:0] word;
@@ -1228,6 +1282,10 @@ module bbrx_tb;
       fail("decoder vectors missing, or the signaling CRC-8 does not give a9 for 0003e8");
       stop_failed();
     end
+    if (meta_mem[0] != 32'd0 || meta_mem[2] != 32'd1) begin
+      fail("decoder codeword 0 is not a rate-1/2 codeword that decodes");
+      stop_failed();
+    end
 
     rate_size[0] = 0;
     rate_size[1] = 0;
@@ -1237,6 +1295,43 @@ module bbrx_tb;
       info_line += meta_mem[3*c][0] ? 8 : 6;
       rate_list[meta_mem[3*c][0]][rate_size[meta_mem[3*c][0]]] = c;
       rate_size[meta_mem[3*c][0]]++;
+    end
+
+    // Derived codewords; codeword bit 42c + i is air bit 16i + c
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        cw_mem[(CODEWORDS + p) * GROUPS + g] = cw_mem[g];
+      end
+      for (int e = 0; e < 2; e++) begin
+        if (DERIVED_ERRORS[p][e] >= 0) begin
+          air_bit = (DERIVED_ERRORS[p][e] % 42) * 16 + DERIVED_ERRORS[p][e] / 42;
+          cw_mem[(CODEWORDS + p) * GROUPS + air_bit / 8][air_bit % 8] ^= 1'b1;
+        end
+      end
+      info_base[CODEWORDS + p] = info_base[0];
+      meta_mem[3 * (CODEWORDS + p)]     = 32'd0;
+      meta_mem[3 * (CODEWORDS + p) + 1] = 32'd2;
+      meta_mem[3 * (CODEWORDS + p) + 2] = (p == 3) ? 32'd0 : 32'd1;
+    end
+
+    // Frame list: rate and the codeword of each stream
+    frame_total = 0;
+    for (int r = 0; r < 2; r++) begin
+      for (int f = 0; f < rate_size[r]; f++) begin
+        frame_rate[frame_total] = r;
+        for (int p = 0; p < 4; p++) begin
+          frame_codeword[frame_total][p] = rate_list[r][(f + p) % rate_size[r]];
+        end
+        frame_total++;
+      end
+    end
+    derived_frame = frame_total;
+    for (int f = 0; f < 2; f++) begin
+      frame_rate[frame_total] = 0;
+      for (int p = 0; p < 4; p++) begin
+        frame_codeword[frame_total][p] = CODEWORDS + DERIVED_FRAMES[f][p];
+      end
+      frame_total++;
     end
 
     cfg_mem[0] = 32'hF;
@@ -1249,20 +1344,16 @@ module bbrx_tb;
       for (int n = 0; n < LEAD_IN + 5 * s; n++) begin
         put_symbol(s, 1'($urandom), 1'($urandom));
       end
-      frame = 0;
-      for (int r = 0; r < 2; r++) begin
-        for (int f = 0; f < rate_size[r]; f++) begin
-          word = '0;
-          word[15:0] = r ? 16'd224 : 16'd160;
-          word[16] = 1'(r);
-          word[31:24] = crc8(word[23:0]);
-          if (frame == 0 && s == 0) begin
-            word[24] = ~word[24];
-          end
-          put_burst(s, word, rate_list[r][(f + s) % rate_size[r]],
-                    (frame == 1) ? 15 : ((frame == 6) ? 16 : 0));
-          frame++;
+      for (int frame = 0; frame < frame_total; frame++) begin
+        word = '0;
+        word[15:0] = frame_rate[frame] ? 16'd224 : 16'd160;
+        word[16] = 1'(frame_rate[frame]);
+        word[31:24] = crc8(word[23:0]);
+        if (frame == 0 && s == 0) begin
+          word[24] = ~word[24];
         end
+        put_burst(s, word, frame_codeword[frame][s],
+                  (frame == 1) ? 15 : ((frame == 6) ? 16 : 0));
       end
       while (tx_symbols % 4 != 0) begin
         put_symbol(s, 1'($urandom), 1'($urandom));
@@ -1274,54 +1365,48 @@ module bbrx_tb;
     // and seven from each stream
     axis_count = 0;
     frame_count = 0;
-    frame = 0;
     limit_frame = rate_size[0];
     limit_line_on = (LEAD_IN + limit_frame * BURST_SYMBOLS) / 4;
     limit_line_off = (LEAD_IN + limit_frame * BURST_SYMBOLS + SYNC_END) / 4 + 60;
-    for (int r = 0; r < 2; r++) begin
-      for (int f = 0; f < rate_size[r]; f++) begin
+    derived_line_on = (LEAD_IN + derived_frame * BURST_SYMBOLS) / 4;
+    for (int frame = 0; frame < frame_total; frame++) begin
+      if (frame != 0 && frame != 6) begin
+        failed = 1'b0;
         for (int p = 0; p < 4; p++) begin
-          frame_codeword[p] = rate_list[r][(f + p) % rate_size[r]];
+          unknown[p] = 1'b0;
+          if (frame == limit_frame && (!meta_mem[3 * frame_codeword[frame][p] + 2][0]
+                                       || meta_mem[3 * frame_codeword[frame][p] + 1] > 11)) begin
+            unknown[p] = 1'b1;
+            crc_unchecked[frame_count] = 1'b1;
+          end
+          if (!meta_mem[3 * frame_codeword[frame][p] + 2][0] || unknown[p]) begin
+            failed = 1'b1;
+            expected_cw_fail[p]++;
+          end
         end
-        if (frame != 0 && frame != 6) begin
-          failed = 1'b0;
-          for (int p = 0; p < 4; p++) begin
-            unknown[p] = 1'b0;
-            if (frame == limit_frame && (!meta_mem[3 * frame_codeword[p] + 2][0]
-                                         || meta_mem[3 * frame_codeword[p] + 1] > 11)) begin
-              unknown[p] = 1'b1;
-              crc_unchecked[frame_count] = 1'b1;
-            end
-            if (!meta_mem[3 * frame_codeword[p] + 2][0] || unknown[p]) begin
-              failed = 1'b1;
-              expected_cw_fail[p]++;
+        words = frame_rate[frame] ? 28 : 20;
+        frame_mem[frame_count] = 32'(axis_count);
+        crc = 32'hFFFF_FFFF;
+        fcs = '0;
+        for (int w = 0; w < words; w++) begin
+          line = info_base[frame_codeword[frame][w % 4]] + w / 4;
+          data = info_mem[line];
+          for (int b = 0; b < 8; b++) begin
+            frame_byte = data[8*b +: 8];
+            if (8 * w + b < 8 * words - 4) begin
+              crc = crc32_byte(crc, frame_byte);
+            end else begin
+              fcs[8 * (8 * w + b - (8 * words - 4)) +: 8] = frame_byte;
             end
           end
-          words = r ? 28 : 20;
-          frame_mem[frame_count] = 32'(axis_count);
-          crc = 32'hFFFF_FFFF;
-          fcs = '0;
-          for (int w = 0; w < words; w++) begin
-            line = info_base[frame_codeword[w % 4]] + w / 4;
-            data = info_mem[line];
-            for (int b = 0; b < 8; b++) begin
-              frame_byte = data[8*b +: 8];
-              if (8 * w + b < 8 * words - 4) begin
-                crc = crc32_byte(crc, frame_byte);
-              end else begin
-                fcs[8 * (8 * w + b - (8 * words - 4)) +: 8] = frame_byte;
-              end
-            end
-            axis_mem[axis_count] = {unknown[w % 4], failed, fcs != ~crc, w == words - 1, 8'hFF, data};
-            axis_count++;
-          end
-          frame_count++;
+          axis_mem[axis_count] = {unknown[w % 4], failed, fcs != ~crc, w == words - 1, 8'hFF, data};
+          axis_count++;
         end
-        frame++;
+        frame_count++;
       end
     end
     expected_dropped = 1;
-    $display("case decoder: %0d transfers in %0d frames built from %0d codewords, PHY lines %0d %0d %0d %0d",
+    $display("case decoder: %0d transfers in %0d frames built from %0d codewords and 4 copies, PHY lines %0d %0d %0d %0d",
              axis_count, frame_count, CODEWORDS, phy_len[0], phy_len[1], phy_len[2], phy_len[3]);
   endtask
 
@@ -1611,6 +1696,8 @@ module bbrx_tb;
           apb_write(ADDR_ITER_LIMIT, 32'd11);
           wait_line(0, limit_line_off);
           apb_write(ADDR_ITER_LIMIT, 32'd15);
+          wait_line(0, derived_line_on);
+          apb_write(ADDR_ITER_LIMIT, 32'd2);
         end
         scenario_done = 1'b1;
       end
