@@ -36,16 +36,15 @@ $(STREAM_BUILD)/6_route.spef: $(STREAM_BUILD)/6_route.odb $(call stamp,stream_6_
 	$(call flow_stage,stream,6_extract,stream_extract,FLOW_DATABASE=6_route.odb FLOW_OUTPUT=6_route.spef)
 
 $(STREAM_BUILD)/6_eco.odb: $(STREAM_BUILD)/6_route.odb $(STREAM_BUILD)/6_route.spef \
-                           $(call stamp,stream_6_eco_odb,flow/scripts/stream_eco.tcl $(STREAM_SETTINGS))
+                           $(call stamp,stream_6_eco_odb,flow/scripts/stream_eco.tcl flow/scripts/stream_eco_apply.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,6_eco,stream_eco)
+	$(call flow_stage,stream,6_eco_apply,stream_eco_apply)
 
 STREAM_ROUTED = $(if $(wildcard flow/scripts/stream_eco.tcl),$(STREAM_BUILD)/6_eco.odb,$(STREAM_BUILD)/6_route.odb)
 
 $(STREAM_FINAL)/final.odb: $(STREAM_ROUTED) \
                             $(call stamp,stream_final_odb,flow/scripts/stream_final.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,7_final,stream_final,FLOW_DATABASE=$(notdir $(STREAM_ROUTED)))
-
-$(STREAM_FINAL)/final.def $(STREAM_FINAL)/final.v: $(STREAM_FINAL)/final.odb
 
 # ==========================================================================
 # GDS
@@ -58,7 +57,7 @@ STREAM_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 STREAM_GDS_CELLS = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(STREAM_FINAL)/final.gds: $(STREAM_FINAL)/final.def
+$(STREAM_FINAL)/final.gds: $(STREAM_FINAL)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(STREAM_FINAL)/klayout.lyt --reference-dir $(STREAM_FINAL) --lef-files $(STREAM_LEFS)
 	$(KLAYOUT) -zz -rd design_name=bbrx_stream -rd in_def=$(STREAM_FINAL)/final.def \
@@ -71,13 +70,21 @@ $(STREAM_FINAL)/final.gds: $(STREAM_FINAL)/final.def
 # Views for the top, one openroad session per corner
 # ==========================================================================
 
+# A view is copied in only when its content changed, so that the top's
+# floorplan, which depends on the LEF by date, is not rebuilt for nothing
+
 $(STREAM_BUILD)/views/bbrx_stream_TT.spef: $(STREAM_FINAL)/final.odb \
                                            $(call stamp,stream_handoff,flow/scripts/stream_handoff.tcl $(STREAM_SETTINGS))
-	mkdir -p $(STREAM_BUILD)/views
+	rm -rf $(STREAM_BUILD)/views_new
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \
+	  VIEW_CORNER=$$corner VIEW_DIR=views_new $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \
 	    -log $(STREAM_BUILD)/logs/8_handoff_$$corner.log flow/scripts/stream_handoff.tcl || exit 1; \
 	done
+	mkdir -p $(STREAM_BUILD)/views
+	for view in $(STREAM_BUILD)/views_new/*; do \
+	  cmp -s $$view $(STREAM_BUILD)/views/$$(basename $$view) || cp $$view $(STREAM_BUILD)/views/; \
+	done
+	touch $@
 
 # ==========================================================================
 # Reports

@@ -25,3 +25,17 @@ stream_signoff_01,2026-12-20,stream,signoff,-48.1,-3299.0,5.0,0,0,3781.8,25415,F
 stream_eco_01,2026-12-20,stream,eco,5.2,0.0,6.5,,,,,failed: sizing and buffers on route_02 made the router redo the design; stopped by DRT-1231 (pin without access) after 38 min
 stream_eco_02,2026-12-20,stream,eco,10.6,0.0,3.3,,0,,,trial on route_02: 316 logic cells to a faster Vt and no new route; sign-off slack passes; port buffers still missing
 stream_grt_04,2026-12-20,stream,grt,45.7,0.0,10.0,0,,3785.9,25451,port buffers on core_rst_n rx_rst_n scan_in[0]; setup margin 45 ps and slew margin 10%; SDFH sizes open; 2407 SLVT cells (9.5%)
+top_repair_01,2026-12-20,top,repair,1.6,0.0,-83.0,,,,9730,estimate; placed partition view; repair on the legal placement (-65.6 ps before); 12 cells resized and 2 buffers
+top_cts_01,2026-12-20,top,cts,,,,,,,,failed: SRAM clock pins on register leaf nets came 90 to 200 ps late; hold repair stopped at RSZ-0060 after 2908 buffers
+top_cts_02,2026-12-20,top,cts,,,,,,,,failed: DPL-0036 on ten phy2_sample hold buffers placed at the die edge below the PHY strip
+top_cts_03,2026-12-20,top,cts,-117.2,-227.9,13.9,,,,,estimate; trunk and SRAM branches; core_rst_n bound then counted from a register's arrival; skew 89.9 ps and insertion 559.4 ps at SS
+top_grt_01,2026-12-20,top,grt,-117.1,-235.3,11.9,0,,,,estimate; core_rst_n as in top_cts_03; 201280 um
+top_route_01,2026-12-20,top,route,,,,0,,,,failed: DRT-0255 on 15 SRAM pin nets; SRAM origins off the M4 track grid
+top_repair_02,2026-12-20,top,repair,5.4,0.0,-85.2,,,29262.9,9730,estimate; SRAMs snapped to the M4 track pitch; -103.9 ps before
+top_cts_04,2026-12-20,top,cts,-15.5,-120.8,14.1,,,29365.2,10539,estimate; placed partition view; phyN_phase_req worst; skew 89.9 ps and insertion 558.2 ps at SS
+top_grt_02,2026-12-20,top,grt,-16.8,-117.5,12.4,0,,29373.5,10574,estimate; placed partition view; eight phyN_phase_req outputs fail; 199280 um
+top_route_02,2026-12-20,top,route,,,,0,2586,,,stopped after iteration 3 to make room for the run on the routed partition; every SRAM pin reached
+top_repair_03,2026-12-20,top,repair,1.0,0.0,-36.8,,,29260.4,9721,estimate; routed partition views; -85.0 ps before
+top_cts_05,2026-12-20,top,cts,2.9,0.0,14.3,,,29343.9,10308,estimate; routed partition views; 7 delay buffers; skew 59.4 ps and insertion 455.3 ps at SS; 139 hold buffers
+top_grt_03,2026-12-20,top,grt,30.1,0.0,13.2,0,,29354.9,10366,estimate; setup margin 30 ps; -115.0 ps before repair; skew 70.6 ps and insertion 472.6 ps at SS; 200191 um
+top_route_03,2026-12-20,top,route,,,,0,186,,,still running when recorded: 186 markers after iteration 15; from iteration 10 all in the channel between the lane 1 SRAM and payload buffer 0

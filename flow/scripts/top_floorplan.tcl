@@ -87,9 +87,14 @@ foreach name $partitions {
 # SRAMs in the north band, pins toward the middle of the die
 # ==========================================================================
 
+# The macro's pins on M4 lie on the M4 tracks only when its origin is a
+# whole number of track pitches up; off the tracks the router found no
+# path to them (DRT-0255)
+set m4_pitch [microns [lindex [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridPatternY 0] 2]]
+set sram_y [snap_down [expr {$band_top - $sram_height}] $m4_pitch]
+
 # The macro's pins are on its west edge, so those west of the middle are
 # mirrored to face east
-set sram_y [snap_down [expr {$band_top - $sram_height}] $row_height]
 proc place_sram {name x} {
   global block die_width sram_width sram_y
   set inst [$block findInst $name]

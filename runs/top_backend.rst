@@ -1,0 +1,288 @@
+.. ==========================================================================
+.. top_backend.rst
+.. Run record: top placement repair, clock tree, route and GDS
+.. ==========================================================================
+
+=============================================================
+Run record: top placement repair, clock tree, route and GDS
+=============================================================
+
+The top's back end runs from its legal placement to GDS in the stages of
+``flow/top_backend.mk``. Each stage is one openroad session on four
+threads that reads the previous database and writes its own. The SRAM's
+Liberty is typical only, so every top-level timing figure is an estimate.
+
+The table below lists the stages.
+
+=====================  ==============================  =====================
+Target                 Script                          Database
+=====================  ==============================  =====================
+``make top-repair``    ``top_place_repair.tcl``        ``4_repair.odb``
+``make top-cts``       ``top_cts.tcl``                 ``5_cts.odb``
+``make top-grt``       ``top_grt.tcl``                 ``6_grt.odb``
+``make top-route``     ``top_route.tcl``               ``6_route.odb``
+``make top-final``     ``top_final.tcl``               ``final/final.odb``
+``make top-gds``       ``top_gds.py``                  ``final/final.gds``
+=====================  ==============================  =====================
+
+Every stage from the repair on sources ``fence_members.tcl`` before each
+legalization, and the clock report ``top_clock_report.tcl`` after the tree.
+Pictures of any stage come from ``make top-image-STAGE`` (for example
+``top-image-6_grt``) in ``build/top/images/``.
+
+Three builds were made. Runs 1 and 2 used the views of the placed
+partition (``make stream-views``, with a clock tree built only for the
+views). Run 2 differs from run 1 in the SRAM placement of Section 4. Run 3
+used the views and GDS that the routed partition's handoff wrote, and
+rebuilt the top from its floorplan. Run 3 reached detailed routing.
+
+1. Placement repair
+===================
+
+Timing is repaired on the legal placement, with SLVT open to the failing
+paths, and the new and resized cells are legalized again with moves of at
+most 10 um across and 2 um up or down. Rounds repeat while one gains a
+picosecond or more. The gain held after legalization in all three runs,
+and one round was enough.
+
+.. code-block:: text
+
+   top_repair: legal        wns_ps   -65.6 tns_ps    -923.1      (run 1)
+   top_repair: round 1      wns_ps     1.6 tns_ps       0.0
+   top_repair: legal 1      wns_ps     1.6 tns_ps       0.0
+
+The table below gives setup at SS before and after the repair.
+
+=========================  ==============  ==============  ==============
+Figure                     Run 1           Run 2           Run 3
+=========================  ==============  ==============  ==============
+WNS / TNS, legal (ps)      -65.6 / -923.1  -103.9 / -2875  -85.0 / -2508
+WNS / TNS, repaired (ps)   +1.6 / 0.0      +5.4 / 0.0      +1.0 / 0.0
+Cells resized / added      12 / 2          not counted     not counted
+=========================  ==============  ==============  ==============
+
+This confirms the trial of ``runs/top_place.rst`` in the flow: the loss of
+detailed placement is repaired after it at almost no cost in area. In run 2
+the short legalization found no site for one cell (DPL-0017), and the
+stage fell back to the legalizer's default range.
+
+2. Clock tree
+=============
+
+2.1 Structure
+-------------
+
+core_clk enters at the middle of the north edge. A trunk of BUFx12 (LVT)
+runs from a root buffer at the pin down to the row gap above the
+partitions, out to the middle of each pair of partitions, and on to the
+two ``core_clk`` pins of the pair, so that all four pins see the same
+wire and three buffers. The register trees of core_clk and apb_clk are
+built by the tree builder with the partition and SRAM clock pins taken off
+the nets. The core_clk register tree then hangs on a branch of its own off
+the trunk root, delayed by BUFx4 (LVT) buffers until the top registers'
+mean arrival at SS matches the middle of the partitions' register
+arrivals. That middle is the partition pin's arrival plus the mean of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the partition's
+Liberty view, read from the view of each corner.
+
+Each SRAM has a buffer beside its clock pins (``rclk`` and ``wclk``),
+fed from the register branch's root and delayed to arrive 40 ps ahead of
+the registers at SS. The early clock gives the SRAM's 50 ps hold (55 ps
+with the derate) to its write inputs, and its read data leaves early. A far
+SRAM taps the branch ahead of some of its delay buffers. Each ``rx_clkN``
+port gets a BUFx4 in the PHY strip in front of its partition pin.
+
+2.2 First attempts
+------------------
+
+In the first attempt the SRAM clock pins were put on the nearest leaf net
+of the register tree. The deskew SRAMs of lanes 0 and 3 lie 95 um from the
+nearest leaf buffer, and their clocks came 200 ps after the registers; the
+leaf that served lanes 0 and 1 slowed the lane 1 SRAM too (600 ps against
+510 ps). Hold repair on the SRAM inputs then ran out of buffers.
+
+.. code-block:: text
+
+   top_cts: u_deskew/u_lane0/u_sram/u_macro/rclk on clknet_leaf_48_core_clk_regs, 95.6 um from its driver
+   [INFO RSZ-0032] Inserted 2908 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+With the SRAM branches the second attempt reached the last legalization,
+where ten hold buffers of ``phy2_sample`` could not be placed (DPL-0036).
+Hold repair had put them at the pins on the die edge, below the PHY strip,
+or at the partitions' south pins, between the strip and the partitions.
+``fence_members.tcl`` now moves such cells into the core and off the
+partitions before each legalization, and a cell that then lies inside a
+fence joins its group.
+
+2.3 Skew and insertion
+----------------------
+
+The table below gives the clock report after the tree
+(``build/top/reports/5_cts_clock.rpt``). A partition's registers span its
+pin's mean arrival plus the clock tree paths of its view at that corner.
+
+=================================  ============  ============  ============
+Figure                             Run 2, SS     Run 3, SS     Run 3, FF
+=================================  ============  ============  ============
+Partition pins, mean (ps)          147.3-147.8   150.2-150.8   93.2-93.8
+Partition clock tree paths (ps)    309.7-399.0   221.6-280.4   134.5-170.2
+Partition registers (ps)           456.9-546.8   371.8-431.2   227.8-264.0
+Top registers, mean (ps)           510.9         413.1         238.5
+Top registers, spread (ps)         499.0-522.1   402.4-424.6   232.6-242.7
+SRAM clock pins, mean (ps)         460.3-481.2   361.3-382.2   200.7-212.2
+Delay buffers, register branch     11            7             7
+Skew across the hierarchy (ps)     89.9          59.4          36.2
+Insertion from the pin (ps)        558.2         455.3         269.5
+Limits: skew / insertion (ps)      100 / 600     100 / 600     100 / -
+=================================  ============  ============  ============
+
+The register tree's own insertion was 226 ps, against the routed
+partitions' 403 ps. The skew is mostly the partitions' own spread (59 ps
+at SS in the routed view, 89 ps in the placed one); the top registers span
+22 ps. After global route partition 1's pin read 12 ps later than the
+others at SS, and the report gave 70.6 ps of skew and 472.6 ps of
+insertion.
+
+The table below gives timing before and after the tree's repair in run 3
+(setup 5 ps margin with SLVT open, hold 15 ps margin).
+
+=================================  ============  ============
+Figure                             Before        After
+=================================  ============  ============
+Setup WNS / TNS, SS (ps)           -42.2 / -692  +2.9 / 0.0
+Hold WNS, FF (ps)                  +3.9          +14.3
+Hold buffers                       -             139
+=================================  ============  ============
+
+3. Global route
+===============
+
+Port buffers were checked on every port: only ``apb_clk``, whose tree
+builder left two roots on the port net, needed one. The global route on M2
+to M7 had no overflow in any run, and the usage stayed low everywhere
+(run 3):
+
+.. code-block:: text
+
+   M2              549987         57883           10.52%             0 /  0 /  0
+   M3              737715         62479            8.47%             0 /  0 /  0
+   M4              564850         76481           13.54%             0 /  0 /  0
+   M5              564254         34278            6.07%             0 /  0 /  0
+   M6              661958         61949            9.36%             0 /  0 /  0
+   M7              962515          8039            0.84%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 200191 um
+
+The global route read -115.0 ps at SS before repair, which 144 resized
+cells (135 of them to a faster Vt) and three buffers brought to +30.1 ps
+against the 30 ps margin. Hold at FF stayed at +13.2 ps. The worst core_clk
+path runs from ``u_stream0/dec_valid`` into a mark queue of lane 0.
+
+With the placed partition's view (run 2) the eight ``phyN_phase_req``
+outputs were the worst paths, at -16.8 ps: the top adds 35 ps of clock
+(port and its buffer) and 29 ps of output buffer and wire to the 323 ps
+that the view gives from its ``rx_clk`` pin, against the 370 ps left by
+the 752 ps budget. With the routed view they have +78 ps.
+
+.. code-block:: text
+
+     1    1.2   15.2    4.9    4.9 ^ rx_clk0 (in)
+     1    2.4   15.9   29.7   34.5 ^ rx_clk0_buffer1941/Y (BUFx4_ASAP7_75t_L)
+     1    2.8   26.2  322.8  357.8 ^ u_stream0/phy_phase_req[0] (bbrx_stream)
+     1   11.5   26.6   24.5  382.3 ^ output211/Y (BUFx6f_ASAP7_75t_SL)
+                            -16.3   slack (VIOLATED)
+
+In run 1 the tree stage read -117 ps on ``core_rst_n``, whose input delay
+then referred to a register's mean arrival, so that the tree's latency used
+up its 600 ps bound. The constraint now counts from the port, and the path
+has over 400 ps of slack.
+
+4. Detailed route
+=================
+
+4.1 SRAM pins off their tracks
+------------------------------
+
+The first detailed route (run 1) stopped in its first iteration:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_payload/u_sram1/u_macro/rclk and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net clock_sram5 in worker of routeBox ( 167580 151620 ) ( 171570 155520 ).
+
+Fifteen nets on SRAM pins of lanes 0 and 1 and payload buffer 1 had no
+path. The SRAM's pins are 24 nm squares on M4 at its edge, centred
+0.012 um above a multiple of 0.048 um from its origin, which is where the
+M4 tracks lie when the origin is a multiple of the track pitch. The
+floorplan had snapped the SRAMs to the row height (y = 120.690 um), which
+put every pin 18 nm off its track. ``top_floorplan.tcl`` now snaps the
+SRAMs' height to the M4 track pitch that it reads from the track grid
+(y = 120.816 um). From run 2 on, the router found a path to every pin.
+
+4.2 Convergence
+---------------
+
+Run 2 was stopped after its fourth iteration, to free the machine for run 3
+on the routed partition. The table below gives the router's markers after
+each iteration of both runs. Run 3 was still routing when this record was
+written.
+
+=========  ============  ============
+Iteration  Run 2         Run 3
+=========  ============  ============
+0          10,318        9,313
+1          4,834         4,142
+2          4,553         3,650
+3          2,586         1,846
+4          stopped       1,331
+6                        1,021
+8                        770
+10                       538
+12                       289
+14                       243
+15                       186
+=========  ============  ============
+
+From iteration 10 on every marker lies in one spot, x = 120 to 130 um and
+y = 120 to 150 um: the 11.7 um channel of rows between the lane 1 SRAM,
+whose pins face east into it, and payload buffer 0. The channel is the west
+end of the top logic region, where the placer puts the logic of lanes 0 and
+1 (lane 0's SRAM lies 78 um further west) and some of the payload buffer's.
+The nets with most markers are those of ``u_deskew/u_lane0``,
+``u_deskew/u_lane1`` and ``u_payload``. The mirror-image channel beside the
+lane 2 SRAM has none. Global route saw no overflow there, since the
+crowding is one of pin access on M2 to M4 next to 200 SRAM pins. The late
+iterations run on one core (2 min 27 s of wall time for 2 min 55 s of
+CPU), so the run's length is set by that spot.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 538.
+     243 violation type: Lef58EolKeepOut
+     152 violation type: Short
+      51 violation type: Lef58SpacingEndOfLine
+      43 violation type: Metal Spacing
+      43 violation type: Lef58CutSpacingTable
+
+A lower cell density in that channel (a partial placement blockage beside
+the SRAM's pin edge) or a wider channel at the floorplan is the next step if
+the run does not clear the spot.
+
+5. Not run or not checked
+=========================
+
+The final stage (fill, extraction, SPEF ``build/top/final/final.spef``),
+the GDS with the partition's GDS merged in and the sign-off reading
+(``--only timing,layout``) wait for the detailed route of run 3, so no
+extracted top-level timing, DRC count or sign-off item is given here. The
+GDS writer (``top_gds.py``) was tried on the partition's own DEF, where it
+wrote a GDS of the same size as the flow's, and it exits with an error when
+a cell has no layout. Flat timing across the hierarchy and the IR drop were
+not run.
+
+.. image:: top_grt_03.png
+   :width: 600
+
+The picture (run 3 after global route, ``make top-image-6_grt``) shows
+the partitions on the south edge, the SRAMs and the top logic region in the
+north band, and the clock buffers in dark blue.
