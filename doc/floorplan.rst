@@ -159,7 +159,10 @@ North band                             107.568 to 154.440 um
 Deskew buffer N is centred over partition N, and the two payload buffers
 flank the AXI4-Stream pins at the middle of the north edge. The SRAM's pins
 are on its west edge, so the SRAMs west of the middle are mirrored (MY) to
-face the top logic. Every macro has a 1.08 um halo without rows.
+face the top logic. Every macro has a 1.08 um halo without rows. The SRAMs'
+origins lie a whole number of M4 track pitches (0.048 um) above the die's,
+so that their M4 pins sit on the tracks. Off the tracks the router finds
+no path to the pins.
 
 The table below lists the placed macros (lower-left corner).
 
@@ -167,12 +170,12 @@ The table below lists the placed macros (lower-left corner).
 Instance                               Orient  Origin (um)
 =====================================  ======  ====================
 ``u_stream0`` to ``u_stream3``         R0      5.184 + 77.760 N, 8.640
-``u_deskew/u_lane0`` SRAM              MY      34.668, 120.690
-``u_deskew/u_lane1`` SRAM              MY      112.428, 120.690
-``u_deskew/u_lane2`` SRAM              R0      190.188, 120.690
-``u_deskew/u_lane3`` SRAM              R0      267.948, 120.690
-``u_payload/u_sram0``                  MY      134.676, 120.690
-``u_payload/u_sram1``                  R0      167.940, 120.690
+``u_deskew/u_lane0`` SRAM              MY      34.668, 120.816
+``u_deskew/u_lane1`` SRAM              MY      112.428, 120.816
+``u_deskew/u_lane2`` SRAM              R0      190.188, 120.816
+``u_deskew/u_lane3`` SRAM              R0      267.948, 120.816
+``u_payload/u_sram0``                  MY      134.676, 120.816
+``u_payload/u_sram1``                  R0      167.940, 120.816
 =====================================  ======  ====================
 
 3.3 Top logic region

@@ -39,3 +39,8 @@ top_repair_03,2026-12-20,top,repair,1.0,0.0,-36.8,,,29260.4,9721,estimate; route
 top_cts_05,2026-12-20,top,cts,2.9,0.0,14.3,,,29343.9,10308,estimate; routed partition views; 7 delay buffers; skew 59.4 ps and insertion 455.3 ps at SS; 139 hold buffers
 top_grt_03,2026-12-20,top,grt,30.1,0.0,13.2,0,,29354.9,10366,estimate; setup margin 30 ps; -115.0 ps before repair; skew 70.6 ps and insertion 472.6 ps at SS; 200191 um
 top_route_03,2026-12-20,top,route,,,,0,186,,,still running when recorded: 186 markers after iteration 15; from iteration 10 all in the channel between the lane 1 SRAM and payload buffer 0
+stream_grt_05,2026-12-20,stream,grt,45.7,0.0,10.0,0,,3816.8,25451,rebuild of this pass from synthesis; same as stream_grt_04
+stream_route_03,2026-12-20,stream,route,-3.7,-4.5,9.1,0,0,3816.8,25451,converged in 1 h 34 min on 8 threads (shared machine); extracted timing; 217268 um
+stream_signoff_02,2026-12-20,stream,signoff,1.3,0.0,9.1,0,0,3785.9,25451,FAIL: 3 opens made by the ECO's incremental global route; 6 slew pins; gatesim 24 of 24; IR 0.23%
+stream_eco_03,2026-12-20,stream,eco,,,,,,,,failed: BUFx10 for an SLVT slew driver with 7 nets routed again; the router started over the partition (840 and 956 markers); stopped
+stream_signoff_03,2026-12-20,stream,signoff,1.7,0.0,9.1,0,0,3785.9,25451,FAIL then OPEN: electrical only (4 slew pins of one net, up to 3.4 ps over); 25 checks pass; 2 Vt swaps applied apart; IR 0.23%; 5.68 mW

@@ -113,3 +113,64 @@ again:
 The global route then ended at +45.7 ps of setup and +10.0 ps of hold on
 its estimates, with 2,407 SLVT cells (9.5%). The Vt swap ECO stays in the
 flow for what extraction still finds.
+
+4. Third route and second sign-off run
+======================================
+
+The partition was rebuilt from synthesis with the fixes of Section 3
+(``stream_grt_05`` in ``runs/runs.csv``). Global route ended at +45.7 ps
+of setup and +10.0 ps of hold on its estimates, as in the trial. The
+detailed route converged with no marker after 1 h 34 min on eight threads,
+on a machine shared with other runs. Extraction then read -3.7 ps (TNS
+-4.5 ps), 49 ps below the estimate, as the 45 ps margin had allowed for.
+
+The first sign-off run on this database failed three checks on the same
+three nets, which had no wire at all in the ECO's database:
+
+.. code-block:: text
+
+   FAIL  routing      fail opens: 3 of 25327 signal nets open: u_ldpc_decoder/net3164
+         (u_ldpc_decoder/place3164/Y on M1 at 23.474 81.504 um does not reach u_ldpc_decoder/_11438_/A), ...
+   FAIL  parasitics   3 of 25327 loaded nets have no or partial parasitics
+   FAIL  lvs          3 of 25329 nets open
+
+Only one of their drivers had been swapped. The ECO's incremental global
+route drops the detailed wires of every net it touches, including nets of
+moves that the repair tried and undid. The ECO now lists its swaps
+(``6_eco_swaps.txt``), and ``stream_eco_apply.tcl`` applies them to the
+routed database in a session with no global router, and fails if any net
+loses its wire. Gate-level simulation passed on both netlists from every
+start (24 of 24), with the bench now counting output only after the first
+core reset has acted.
+
+The same run found six load pins over the 320 ps slew limit on two nets.
+One driver was RVT and took LVT in the ECO. The other, ``place2827``, is a
+BUFx6f already in SLVT, and its four far loads stay 1.4 to 3.4 ps over the
+limit. A trial ECO gave it a BUFx10 in the gap beside it and routed its
+seven nets again. The router started over the whole partition (840
+markers after its first pass, 956 after its second) and was stopped, so
+the ECO keeps to Vt swaps and this net stands in ``signoff/pending``. A
+slew margin above 10% at global route is the next step.
+
+The table below compares the two runs of this pass
+(``signoff run signoff/bbrx_stream.toml -j 8 --record``).
+
+=====================================  ==============  ==============
+Figure                                 First run       Second run
+=====================================  ==============  ==============
+Setup WNS, func SS (ps)                +1.3            +1.7
+Hold WNS, FF (ps)                      +9.1            +9.1
+Routing, LVS, parasitics               3 opens         pass
+Slew pins over the limit, SS           6               4
+Gate-level simulation                  24 of 24        24 of 24
+DRC (judged rules)                     0               0
+Static IR drop                         0.23%           0.23%
+Verdict                                FAIL            FAIL (OPEN with
+                                                       the pending row)
+=====================================  ==============  ==============
+
+The second run passed 25 checks, with coverage at 99.2% of lines and
+98.9% of branches and 27 of 30 mutants caught. Power on the workload is
+5.68 mW. The run was repeated for the electrical check alone once the
+pending row was written, and it then reads open. DRC ran on 36 of the
+die's 70 windows, as the command draws them.

@@ -155,6 +155,10 @@ for group in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_T
   done
 done
 kit_files+=("$kit/empty.v")
+for vt in L SL; do
+  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$kit/empty.v" > "$out/cells/empty_$vt.v"
+  kit_files+=("$out/cells/empty_$vt.v")
+done
 
 # ==========================================================================
 # Build and run
