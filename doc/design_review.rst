@@ -85,8 +85,9 @@ their plusargs) and the project's own scripts.
      - High
      - The flow's SDC leaves ``scan_en`` free; case analysis on it stays in
        the sign-off shift-mode SDCs.
-     - Shift-mode hold at FF in the full sign-off run, and the scan shift
-       simulation through every chain (both with the first full pass).
+     - Shift-mode hold at FF in the full sign-off run (the partition's run
+       ``stream_signoff_03`` passes it, +9.1 ps), and the scan shift
+       simulation through every chain (passes on the final partition).
    * - R7
      - The top has no register on ``rx_clkN``, so the partition's internal
        insertion counts against ``phy_phase_req``, which meets only below
@@ -96,8 +97,10 @@ their plusargs) and the project's own scripts.
      - The partition keeps ``rx_clk`` insertion near 150 ps, times its PHY
        ports from the ``rx_clk`` pin with the top's buffer delays added, and
        adds hold delay on the inputs.
-     - The top's full sign-off run and the flat timing script at SS and FF
-       (with the first full pass).
+     - The partition's full sign-off run times its PHY ports from the
+       ``rx_clk`` pin and passes (``stream_signoff_03``, rx_clk insertion
+       75.9 ps at SS). The top's full sign-off run and the flat timing
+       script at SS and FF.
    * - R8
      - 14,000 cells at 0.16 um2 need 4,150 um2 at 54%, and the plan's 3,400
        um2 starts at 66%.

@@ -77,19 +77,25 @@ each SRAM counted at 3.5 mW.
 6. Hand-off views
 =================
 
-The flow writes the views below for each level. None of them is committed;
-each rebuilds from the repository with ``make``.
+The flow writes the views below. None of them is committed, and each
+rebuilds from the repository with ``make stream-gds stream-handoff`` and
+``make top-gds``. The partition's Liberty and SPEF come from its routed and
+filled database, each corner in a session of its own, from the flow SDC with
+the driving cells left out, so that the top's own drivers are not counted
+twice. The kit has one set of extraction rules, so the SPEF of every corner
+holds the same values.
 
-=====================================  =========================================
+=====================================  ==============================================
 View                                   Path
-=====================================  =========================================
+=====================================  ==============================================
 GDS                                    build/LEVEL/final/final.gds
 Netlist                                build/LEVEL/final/final.v
 LEF abstract (partition)               build/stream/views/bbrx_stream.lef
 Liberty SS, TT, FF (partition)         build/stream/views/bbrx_stream_CORNER.lib
-SPEF per corner                        build/LEVEL/final/CORNER.spef
+SPEF                                   build/LEVEL/final/final.spef,
+                                       build/stream/views/bbrx_stream_CORNER.spef
 SDC by mode                            constraints/LEVEL.func.sdc, .shift.sdc
-=====================================  =========================================
+=====================================  ==============================================
 
 The SRAM's Liberty is typical only, so every timing figure that involves it
 carries a 10% derate and is an estimate. Its behavioural model is

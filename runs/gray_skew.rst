@@ -36,5 +36,17 @@ pointer's first stage moved to the far corner of the partition:
 
 and the script exited with status 1.
 
-Not checked here: the buses with a clock tree and routed parasitics. The
-sign-off run holds each bound; only this script reports the skew.
+On the final partition (``make gray-skew-final``, extracted parasitics of
+``build/stream/final/final.spef``, run ``stream_signoff_03``) both buses
+pass with the tree built and routed:
+
+.. code-block:: text
+
+   gray_skew: parasitics from build/stream/final/final.spef
+   gray_skew: write_pointer  slow        4  201.7  178.4   23.3
+   gray_skew: write_pointer  fast        4   96.7   84.3   12.4
+   gray_skew: read_pointer   slow        4  209.9  174.7   35.3
+   gray_skew: read_pointer   fast        4  102.0   82.9   19.1
+   gray_skew: PASS
+
+The sign-off run holds each bound; only this script reports the skew.
