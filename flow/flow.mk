@@ -52,7 +52,8 @@ FORCE:
 design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
 STREAM_RTL      = $(call design_files,designs/bbrx_stream.json)
-STREAM_SETTINGS = flow/stream/settings.tcl constraints/bbrx_stream.flow.sdc $(FLOW_COMMON)
+# The flow's SDC sources the mission-mode SDC, so both are inputs of a stage
+STREAM_SETTINGS = flow/stream/settings.tcl constraints/bbrx_stream.flow.sdc constraints/bbrx_stream.func.sdc $(FLOW_COMMON)
 
 stream-synth: build/stream/synth/1_synth.v
 
@@ -128,7 +129,7 @@ gray-skew: build/stream/4_place.odb
 # Top
 # ==========================================================================
 
-TOP_SETTINGS = flow/top/settings.tcl constraints/bbrx_top.flow.sdc $(FLOW_COMMON)
+TOP_SETTINGS = flow/top/settings.tcl constraints/bbrx_top.flow.sdc constraints/bbrx_top.func.sdc $(FLOW_COMMON)
 
 top-synth: build/top/synth/1_synth.v
 

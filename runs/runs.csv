@@ -44,3 +44,4 @@ stream_route_03,2026-12-20,stream,route,-3.7,-4.5,9.1,0,0,3816.8,25451,converged
 stream_signoff_02,2026-12-20,stream,signoff,1.3,0.0,9.1,0,0,3785.9,25451,FAIL: 3 opens made by the ECO's incremental global route; 6 slew pins; gatesim 24 of 24; IR 0.23%
 stream_eco_03,2026-12-20,stream,eco,,,,,,,,failed: BUFx10 for an SLVT slew driver with 7 nets routed again; the router started over the partition (840 and 956 markers); stopped
 stream_signoff_03,2026-12-20,stream,signoff,1.7,0.0,9.1,0,0,3785.9,25451,FAIL then OPEN: electrical only (4 slew pins of one net, up to 3.4 ps over); 25 checks pass; 2 Vt swaps applied apart; IR 0.23%; 5.68 mW
+top_route_03,2026-12-20,top,route,,,,0,186,,,stopped: the router's process ended with its session at iteration 15 (186 markers); every marker in the channel between the lane 1 SRAM's pin edge and payload buffer 0; no database written

@@ -286,3 +286,16 @@ not run.
 The picture (run 3 after global route, ``make top-image-6_grt``) shows
 the partitions on the south edge, the SRAMs and the top logic region in the
 north band, and the clock buffers in dark blue.
+
+6. Route of run 3, second attempt
+=================================
+
+The first detailed route of run 3 ended at iteration 15 with 186 markers,
+when the session that had started it ended, and wrote no database. The
+route was started again from the same global route on eight threads
+(``make top-gds``). It gave the same marker count at every iteration
+(9,313, 4,142, ... 289, 243, 186 at iteration 15), so the hotspot is a
+property of the placement, not of the thread count. The late iterations
+took about five minutes each on the shared machine, and the route had not
+converged when this record was written. The channel beside the lane 1
+SRAM stands in ``signoff/pending`` (``top_route``) with the next step.
