@@ -299,3 +299,8 @@ property of the placement, not of the thread count. The late iterations
 took about five minutes each on the shared machine, and the route had not
 converged when this record was written. The channel beside the lane 1
 SRAM stands in ``signoff/pending`` (``top_route``) with the next step.
+
+An early sign-off run on the global-routed database (``signoff run
+signoff/bbrx_top.toml --early build/top/6_grt.odb``) passed every check it
+makes: lock, placement (taps on all 10,356 cells), exceptions, constrained
+and sdc, with 9,442 timed endpoints and 22 exceptions.
