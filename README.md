@@ -83,7 +83,9 @@ sign-off command on each and then the project's own checks: the scan flush
 of every chain at both levels, the four-state reset simulation, the decode
 latency, Gray pointer skew, SLVT share, the floorplan checks, clock skew and
 insertion per level and across the hierarchy, and flat timing. Each step's
-verdict is a line of `build/own/summary.txt`. It takes several hours.
+verdict is a line of `build/own/summary.txt`. It takes several hours. It has
+not yet run as a whole: its steps for the partition ran one by one
+(`runs/own_checks.rst`), and those for the top wait for the top's route.
 
 ## Layout
 
