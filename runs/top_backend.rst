@@ -295,9 +295,11 @@ when the session that had started it ended, and wrote no database. The
 route was started again from the same global route on eight threads
 (``make top-gds``). It gave the same marker count at every iteration
 (9,313, 4,142, ... 289, 243, 186 at iteration 15), so the hotspot is a
-property of the placement, not of the thread count. The late iterations
-took about five minutes each on the shared machine, and the route had not
-converged when this record was written. The channel beside the lane 1
+property of the placement, not of the thread count. It went on with 174
+markers at iteration 16, 1,266 at iteration 17, where the router widens
+its rip-up, and 242 at iteration 18. The late iterations took about five
+minutes each on the shared machine, and the route had not converged when
+this record was written. The channel beside the lane 1
 SRAM stands in ``signoff/pending`` (``top_route``) with the next step.
 
 An early sign-off run on the global-routed database (``signoff run
