@@ -156,7 +156,12 @@ North band                             107.568 to 154.440 um
 3.2 Macros
 ----------
 
-Deskew buffer N is centred over partition N, and the two payload buffers
+Deskew buffers 0 and 3 are centred over partitions 0 and 3; deskew buffers
+1 and 2 stand over the outer ends of partitions 1 and 2, one halo in from
+the partition's edge, so that the top logic region between them holds no
+deskew buffer (centred, they lay at the region's two ends, where the logic
+of the outer lanes piled up onto them: ``runs/top_backend.rst``, Section 7).
+The two payload buffers
 flank the AXI4-Stream pins at the middle of the north edge. The SRAM's pins
 are on its west edge, so the SRAMs west of the middle are mirrored (MY) to
 face the top logic. Every macro has a 1.08 um halo without rows. The SRAMs'
@@ -171,8 +176,8 @@ Instance                               Orient  Origin (um)
 =====================================  ======  ====================
 ``u_stream0`` to ``u_stream3``         R0      5.184 + 77.760 N, 8.640
 ``u_deskew/u_lane0`` SRAM              MY      34.668, 120.816
-``u_deskew/u_lane1`` SRAM              MY      112.428, 120.816
-``u_deskew/u_lane2`` SRAM              R0      190.188, 120.816
+``u_deskew/u_lane1`` SRAM              MY      84.024, 120.816
+``u_deskew/u_lane2`` SRAM              R0      218.646, 120.816
 ``u_deskew/u_lane3`` SRAM              R0      267.948, 120.816
 ``u_payload/u_sram0``                  MY      134.676, 120.816
 ``u_payload/u_sram1``                  R0      167.940, 120.816
@@ -184,9 +189,14 @@ Instance                               Orient  Origin (um)
 The top's own logic is fenced into a region centred in the north band and
 sized at the starting utilization of 54% (design review R8). The region is
 widened four sites at a time until its rows, cut around the SRAMs, hold the
-synthesized logic at 54%.
+synthesized logic at 54%. The global placer counts a placement blockage
+but no fixed instance inside the region's box, so each SRAM inside it (the
+two payload buffers) carries a placement blockage over itself and its
+halo. The legalizer runs with the fence lifted and restores it afterwards
+(``flow/scripts/top_legalize.tcl``).
 
-The table below gives the region of the current netlist.
+The table below gives the region of the current netlist (floorplan check
+on the legal placement of run 4).
 
 =====================================  ====================
 Item                                   Value
@@ -194,10 +204,10 @@ Item                                   Value
 Top synthesized area, SRAMs aside      2,951.0 - 6 x 275.2
                                        = 1,299.8 um2
 Rows needed at 54%                     2,407.0 um2
-Region                                 87.264 x 46.872 um
-Rows in the region                     2,410.9 um2
-Starting utilization                   53.9%
-Placed utilization (scan, repair)      58.7%
+Region                                 70.416 x 46.872 um
+Rows in the region                     2,415.2 um2
+Starting utilization                   53.8%
+Placed utilization (scan, repair)      57.1%
 =====================================  ====================
 
 The rest of the north band holds no logic of its own and takes decap and

@@ -104,15 +104,23 @@ stream-check: build/stream/4_place.odb
 	FLOW_LEVEL=stream $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \
 	  -log build/stream/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# Abstract of the placed partition for the top: one openroad run per corner
-build/stream/views/bbrx_stream.lef: build/stream/4_place.odb $(call stamp,stream_views_bbrx_stream_lef,flow/scripts/stream_views.tcl $(STREAM_SETTINGS))
-	mkdir -p build/stream/views
+# Abstract of the placed partition, for a trial of the top before the
+# partition is routed: one openroad run per corner, in views_placed/
+build/stream/views_placed/bbrx_stream.lef: build/stream/4_place.odb $(call stamp,stream_views_bbrx_stream_lef,flow/scripts/stream_views.tcl $(STREAM_SETTINGS))
+	mkdir -p build/stream/views_placed
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \
 	    -log build/stream/logs/views_$$corner.log flow/scripts/stream_views.tcl || exit 1; \
 	done
 
-stream-views: build/stream/views/bbrx_stream.lef
+stream-views: build/stream/views_placed/bbrx_stream.lef
+
+# The top reads the routed partition's views in views/, which the hand-off
+# (backend.mk) writes, copying a view only when its content changed. The
+# recipe leaves the LEF's date alone, so the top's floorplan reruns only
+# when the LEF itself changed.
+build/stream/views/bbrx_stream.lef: build/stream/views/bbrx_stream_TT.spef
+	test -f $@
 
 # Sign-off configurations; a copy with other entries can be named instead
 STREAM_SIGNOFF ?= signoff/bbrx_stream.toml
@@ -129,7 +137,10 @@ gray-skew: build/stream/4_place.odb
 # Top
 # ==========================================================================
 
-TOP_SETTINGS = flow/top/settings.tcl constraints/bbrx_top.flow.sdc constraints/bbrx_top.func.sdc $(FLOW_COMMON)
+# The partition's timing views are inputs of every top stage, which times
+# with them; its LEF is a dependency of the floorplan by date
+TOP_SETTINGS = flow/top/settings.tcl flow/scripts/top_legalize.tcl constraints/bbrx_top.flow.sdc constraints/bbrx_top.func.sdc $(FLOW_COMMON) \
+               build/stream/views/bbrx_stream_SS.lib build/stream/views/bbrx_stream_FF.lib
 
 top-synth: build/top/synth/1_synth.v
 

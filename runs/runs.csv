@@ -45,3 +45,7 @@ stream_signoff_02,2026-12-20,stream,signoff,1.3,0.0,9.1,0,0,3785.9,25451,FAIL: 3
 stream_eco_03,2026-12-20,stream,eco,,,,,,,,failed: BUFx10 for an SLVT slew driver with 7 nets routed again; the router started over the partition (840 and 956 markers); stopped
 stream_signoff_03,2026-12-20,stream,signoff,1.7,0.0,9.1,0,0,3785.9,25451,FAIL then OPEN: electrical only (4 slew pins of one net, up to 3.4 ps over); 25 checks pass; 2 Vt swaps applied apart; IR 0.23%; 5.68 mW
 top_route_03,2026-12-20,top,route,,,,0,186,,,stopped: the router's process ended with its session at iteration 15 (186 markers); every marker in the channel between the lane 1 SRAM's pin edge and payload buffer 0; no database written
+stream_grt_06,2026-12-20,stream,grt,45.4,0.0,10.0,0,,3819.0,25454,rebuild with a 20% slew margin and a last hold repair (hold read 3.9 ps before it); no slew violator left
+top_repair_04,2026-12-20,top,repair,27.7,0.0,-35.9,,,29381.0,9705,estimate; run 4: lane 1 and 2 SRAMs at their partitions' outer ends; blockages over the payload SRAMs for the placer; legalization with the fence lifted (delta HPWL 2%); +27.7 ps after legalization; 4 threads
+top_cts_06,2026-12-20,top,cts,4.4,0.0,13.7,,,29469.0,10329,estimate; run 4; skew 59.4 ps and insertion 457.3 ps at SS; 154 hold buffers
+top_grt_04,2026-12-20,top,grt,31.4,0.0,12.0,0,,29470.0,10337,estimate; run 4; -28.2 ps before repair; 164746 um (200191 in run 3)

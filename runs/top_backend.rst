@@ -306,3 +306,94 @@ An early sign-off run on the global-routed database (``signoff run
 signoff/bbrx_top.toml --early build/top/6_grt.odb``) passed every check it
 makes: lock, placement (taps on all 10,356 cells), exceptions, constrained
 and sdc, with 9,442 timed endpoints and 22 exceptions.
+
+7. Run 4: the cause of the channel's crowding
+==============================================
+
+7.1 Diagnosis
+-------------
+
+``scripts/density_map.tcl`` prints the standard-cell area in 4 x 6 um bins
+of the north band of any top database. In run 3 the bins of the channel
+beside the lane 1 SRAM (x = 124 to 132 um) read 99 to 110% after the
+legal placement, and the mirror channel beside lane 2 read 58 to 102%. The
+global placement had put cells over the SRAMs themselves (up to 60% of the
+bins over the lane 1 SRAM), and legalization had packed them into the
+nearest rows. The placer's log shows why: placing the region, it counts no
+fixed instance inside the region's box, and took its whole box as free.
+
+.. code-block:: text
+
+   [INFO GPL-0032] ---- Initialize Region: top_logic
+   [INFO GPL-0008] Fixed instances:                     0
+   [INFO GPL-0015] Region area:                  4029.492 um^2
+   [INFO GPL-0019] Utilization:                    38.101 %
+
+Trials on the scan-stitched database of run 3, each judged by the density
+map after global placement:
+
+=========================================  ==================================
+Trial                                      Result
+=========================================  ==================================
+Region of several boxes, SRAMs left out    the placer reads only the region's
+                                           outline: the same 38.1%
+Placement blockage over all six SRAMs      counted against every region; the
+                                           PHY strip read -2.3% and the
+                                           placer diverged (GPL-0305)
+Blockages over the four SRAMs inside the   counted (59.9%); no cell over an
+region's box                               SRAM; legalization failed
+                                           (DPL-0017)
+=========================================  ==================================
+
+With the blockages the logic of lanes 0 and 3, whose SRAMs lie outside the
+region, piled up at the region's two ends, which lay over the lane 1 and
+lane 2 SRAMs, and the legalizer found no room for it.
+
+7.2 Changes
+-----------
+
+* The deskew SRAMs of lanes 1 and 2 stand at the outer ends of their
+  partitions (x = 84.024 and 218.646 um) instead of their middles, so the
+  region's box holds only the two payload SRAMs and its ends lie on free
+  rows. The region, sized at 54% as before, is now 70.4 um wide.
+* ``top_floorplan.tcl`` puts a placement blockage over each SRAM inside the
+  region's box (the two payload SRAMs).
+* With that placement the legalizer, given the exclusive region, still moved
+  every cell of the region's middle column to its edges (mean 6.7 um, delta
+  HPWL 78%). Without the fence the same placement legalized with a mean
+  move of 0.4 um and a delta HPWL of 2%. ``top_legalize.tcl``, sourced with
+  the top's settings, therefore lifts the fence for each detailed placement
+  and restores it with the members that still lie inside; 131 cells
+  legalized just past the region's edge leave the group.
+* ``top_cts.tcl`` names each clock net apart from the buffer that drives it
+  (``clock_trunk_root_net`` and so on), against the SPEF annotation loss
+  (STA-1652) seen on run 3.
+
+7.3 Results
+-----------
+
+Run 4 ran from the floorplan to global route on four threads, with the
+routed partition's views of the previous build. The density map after the
+legal placement reads at most 92% in any bin of the band, and mostly 55 to
+75% inside the region. The legal placement lost no slack this time: setup
+read +27.7 ps at SS after it (-85.0 ps in run 3), so the placement repair
+changed nothing.
+
+=================================  ==============  ==============
+Figure                             Run 3           Run 4
+=================================  ==============  ==============
+Setup after legalization (ps)      -85.0           +27.7
+Setup / hold after the tree (ps)   +2.9 / +14.3    +4.4 / +13.7
+Hold buffers of the tree stage     139             154
+Skew / insertion at SS (ps)        59.4 / 455.3    59.4 / 457.3
+Setup / hold after global route    +30.1 / +13.2   +31.4 / +12.0
+Wire length after global route     200,191 um      164,746 um
+Overflow                           0               0
+=================================  ==============  ==============
+
+.. image:: top_grt_04.png
+   :width: 600
+
+The picture (run 4 after global route) shows the lane 1 and lane 2 SRAMs
+at the outer ends of partitions 1 and 2, and the top logic around the
+payload SRAMs only.

@@ -66,9 +66,11 @@ report_tns -digits 1
 # ==========================================================================
 
 # Each repair moves cells, so the nets that moved are routed again
-# incrementally before the next estimate. Slews keep 10% below the limit,
-# since two pins came out 1% over it after extraction.
-set slew_margin 10
+# incrementally before the next estimate. Slews keep 20% below the limit:
+# with 10%, four load pins of one decoder net came out 1% over it after
+# extraction (323.4 ps against 320 ps at SS, runs/stream_signoff.rst), an
+# estimate 12% short of the extracted slew.
+set slew_margin 20
 repair_design -slew_margin $slew_margin
 global_route -start_incremental
 source flow/scripts/region_members.tcl
@@ -93,12 +95,15 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion_timing.rpt
 
 # Legalizing and rerouting the repaired nets leaves a few slews and some
-# slack behind, so one more round follows on the final routes
+# slack behind, so one more round follows on the final routes. Its setup
+# repair took hold at FF from 10 ps down to 3.9 ps with the 20% slew
+# margin, so hold is repaired again after it.
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 unset_dont_use [get_lib_cells {*_SL SDFH*}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set_dont_use [get_lib_cells {*_SL SDFH*}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 global_route -start_incremental
 source flow/scripts/region_members.tcl

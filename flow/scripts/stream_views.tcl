@@ -38,8 +38,10 @@ report_clock_latency
 # arc; the top drives those pins with its own tree
 set_drive 0 [get_ports {core_clk rx_clk}]
 
-file mkdir $build_dir/views
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
+# Written to views_placed: the top reads the routed partition's views in
+# views/, which only the hand-off writes
+file mkdir $build_dir/views_placed
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views_placed/${design}_$corner.lib
 if {$corner eq "TT"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $build_dir/views_placed/$design.lef
 }

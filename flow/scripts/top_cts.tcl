@@ -24,13 +24,16 @@ proc pin_centre {bterm} {
                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Buffer with its input on one net and a new output net
+# Buffer with its input on one net and a new output net. The net is named
+# apart from the buffer: in a SPEF, a net named as its driver makes OpenSTA
+# read the net's internal nodes as the buffer's pins and drop them
+# (STA-1652).
 proc clock_buffer {name master input x y} {
   global db block
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

@@ -104,11 +104,24 @@ proc place_sram {name x} {
   $inst setPlacementStatus FIRM
 }
 
-# Deskew buffer N above partition N
+# Deskew buffer N above partition N: centred over it, except over the two
+# partitions beside the middle of the die, whose SRAMs take the partition's
+# outer end. Centred, those two stood at the ends of the top logic region,
+# where the placer piled the logic of the outer lanes onto them and the
+# legalizer packed it at 100% into the channel before their pins
+# (runs/top_backend.rst).
 set index 0
 foreach name $deskew_srams {
-  set centre [expr {$side_margin + $index * $partition_pitch + $partition_width / 2}]
-  place_sram $name [expr {$centre - $sram_width / 2}]
+  set left   [expr {$side_margin + $index * $partition_pitch}]
+  set centre [expr {$left + $partition_width / 2}]
+  if {abs($centre - $die_width / 2) > $partition_pitch} {
+    set x [expr {$centre - $sram_width / 2}]
+  } elseif {$centre < $die_width / 2} {
+    set x [expr {$left + $macro_halo}]
+  } else {
+    set x [expr {$left + $partition_width - $macro_halo - $sram_width}]
+  }
+  place_sram $name $x
   incr index
 }
 
@@ -185,6 +198,29 @@ set group [odb::dbGroup_create $region top_logic]
 foreach inst $logic_insts {
   $group addInst $inst
 }
+
+# The global placer, placing a region, counts no fixed instance inside the
+# region's box: it spread the top logic over the SRAMs there, and
+# legalization then packed the displaced cells at 100% into the channels
+# beside them, where detailed routing did not converge (runs/top_backend.rst).
+# It does count a placement blockage, so each SRAM in the region's box gets
+# one over itself and its halo.
+set region_blockages 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getName] in $partitions} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [expr {[microns [$box xMin]] - $macro_halo}]
+  set x2 [expr {[microns [$box xMax]] + $macro_halo}]
+  if {$x2 <= [lindex $region_box 0] || $x1 >= [lindex $region_box 2]} {
+    continue
+  }
+  odb::dbBlockage_create $block [dbu $x1] [dbu [expr {[microns [$box yMin]] - $macro_halo}]] \
+    [dbu $x2] [dbu [expr {[microns [$box yMax]] + $macro_halo}]]
+  incr region_blockages
+}
+puts "floorplan: $region_blockages placement blockages over the SRAMs in the top logic region"
 
 # ==========================================================================
 # Port buffers, those of the PHY ports in the strip below the partitions

@@ -97,3 +97,11 @@ set gray_skew_limit  120
 
 set place_density            0.70
 set placed_utilization_limit 0.75
+
+# --------------------------------------------------------------------------
+# Legalization
+# --------------------------------------------------------------------------
+
+# Every detailed_placement of the top lifts the top logic fence while it
+# runs (the reason is in the script)
+source flow/scripts/top_legalize.tcl
