@@ -38,6 +38,28 @@ gds  = "build/stream/final/final.gds"
 lib  = { slow = "build/stream/views/bbrx_stream_SS.lib", typical = "build/stream/views/bbrx_stream_TT.lib", fast = "build/stream/views/bbrx_stream_FF.lib" }
 
 # ==========================================================================
+# Scan and unread inputs
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement; the RTL ties the top's own scan_out bits low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pwdata[13]",
+          "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+          "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+          "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+          "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+          "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+          "apb_pstrb[2]", "apb_pstrb[3]"]
+reason = "APB inputs that the register file does not use (rtl/bbrx_top.sv): registers are word-aligned, so paddr[1:0] is not decoded; no register has bits above 12, so pwdata[31:13] and pstrb[3:2] are not taken; an access completes in its access phase from psel alone, so penable is not read"
+
+# ==========================================================================
 # Coverage exclusions
 # ==========================================================================
 
