@@ -38,6 +38,39 @@ gds  = "build/stream/final/final.gds"
 lib  = { slow = "build/stream/views/bbrx_stream_SS.lib", typical = "build/stream/views/bbrx_stream_TT.lib", fast = "build/stream/views/bbrx_stream_FF.lib" }
 
 # ==========================================================================
+# Clock domain crossings of the top's own logic
+# ==========================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_toggle", "u_regs.ack_toggle", "u_regs.irq_level", "u_regs.core_alive"]
+reason = "register file handshake between apb_clk and core_clk: request and acknowledge toggles, the interrupt level and the core side's alive flag (set once after its reset), each through a two-flop bbrx_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_addr", "u_regs.hold_strb", "u_regs.hold_wdata", "u_regs.hold_write"]
+reason = "APB request held in apb_clk from before the request toggle flips until the acknowledgement returns; core_clk reads it only while the synchronised request toggle differs from the acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.resp_rdata"]
+reason = "read data held in core_clk from the access until the next request; apb_clk loads it into apb_prdata only once the synchronised acknowledge toggle has returned"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_rst_n", "core_rst_n"]
+to     = ["u_apb_reset.stage1", "u_core_reset.stage1"]
+modes  = ["func"]
+reason = "asynchronous resets of the top's own logic, each into its own bbrx_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "rx_rst*_n"]
+to     = ["u_stream*.core_rst_n", "u_stream*.rx_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets passed to the partitions' pins, where each enters the partition's own bbrx_reset_sync; that synchroniser is inside the partition and is checked by the partition's own sign-off run (crossings, scheme reset), not here"
+
+# ==========================================================================
 # Scan and unread inputs
 # ==========================================================================
 

@@ -89,8 +89,12 @@ report_tns -digits 1
 # ==========================================================================
 
 # Each repair moves cells, so the nets that moved are routed again
-# incrementally before the next estimate. Slews keep 10% below the limit.
-set slew_margin 10
+# incrementally before the next estimate. Slews keep 30% below the limit:
+# with 10%, the 115 um net from the register file to an apb_prdata port
+# buffer read 381 ps after extraction against the 320 ps limit (run 4,
+# runs/top_backend.rst), so these estimates run up to a quarter short on the
+# top's long nets.
+set slew_margin 30
 repair_design -slew_margin $slew_margin
 global_route -start_incremental
 source flow/scripts/fence_members.tcl
@@ -113,12 +117,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_congestion_timing.rpt
 
 # One more round on the final routes, for what legalizing and rerouting the
-# repaired nets left behind
+# repaired nets left behind; hold is repaired again after its setup repair,
+# which took the partition's hold from 10 to 3.9 ps
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 unset_dont_use [get_lib_cells {*_SL SDFH*}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set_dont_use [get_lib_cells {*_SL SDFH*}]
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 global_route -start_incremental
 source flow/scripts/fence_members.tcl

@@ -1,6 +1,6 @@
 # ==========================================================================
 # top_place_repair.tcl
-# Setup repair on the legal top placement
+# Port buffers to their ports, and setup repair on the legal top placement
 # ==========================================================================
 
 set stage_input  [expr {[info exists ::env(FLOW_DATABASE)] ? $::env(FLOW_DATABASE) : "4_place.odb"}]
@@ -13,6 +13,52 @@ proc slack_line {label} {
   puts [format "top_repair: %-12s wns_ps %7.1f tns_ps %9.1f" $label [worst_slack -max] [total_negative_slack -max]]
 }
 slack_line legal
+
+# ==========================================================================
+# Port buffers at their ports
+# ==========================================================================
+
+# The placer drew the port buffers of the west and east edges up to 150 um
+# toward the logic, so the port's own wire, which only the driver outside
+# the block drives, ran across the die: sign-off read 377 ps of slew at such
+# a buffer's input against the 320 ps limit (run 4, runs/top_backend.rst).
+# Each port buffer moves to the core's edge at its pin, and the long net
+# then lies behind the buffer, where the repairs can buffer it. The PHY
+# port buffers stay in their strip.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set group [$inst getGroup]
+  if {$group ne "NULL" && [$group getName] eq "phy_strip"} {
+    continue
+  }
+  set pin    [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  set cell [$inst getBBox]
+  if {abs([$cell xMin] - $x) + abs([$cell yMin] - $y) > [ord::microns_to_dbu 2.0]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "top_repair: $moved port buffers moved to their ports"
+source flow/scripts/fence_members.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+slack_line ports
 
 # ==========================================================================
 # Repair and legalize in rounds
