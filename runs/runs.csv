@@ -49,3 +49,7 @@ stream_grt_06,2026-12-20,stream,grt,45.4,0.0,10.0,0,,3819.0,25454,rebuild with a
 top_repair_04,2026-12-20,top,repair,27.7,0.0,-35.9,,,29381.0,9705,estimate; run 4: lane 1 and 2 SRAMs at their partitions' outer ends; blockages over the payload SRAMs for the placer; legalization with the fence lifted (delta HPWL 2%); +27.7 ps after legalization; 4 threads
 top_cts_06,2026-12-20,top,cts,4.4,0.0,13.7,,,29469.0,10329,estimate; run 4; skew 59.4 ps and insertion 457.3 ps at SS; 154 hold buffers
 top_grt_04,2026-12-20,top,grt,31.4,0.0,12.0,0,,29470.0,10337,estimate; run 4; -28.2 ps before repair; 164746 um (200191 in run 3)
+top_route_04,2026-12-20,top,route,,,,0,0,29470.0,10337,run 4: converged after iteration 4 (4421 743 602 18 0 markers) in 29 min on 4 threads; 142155 um; 126129 vias
+top_final_04,2026-12-20,top,final,32.0,0.0,11.1,0,0,,,run 4: extracted by the flow (partition views of the previous build); core_clk skew 61.6 ps and insertion 449.8 ps at SS
+top_signoff_run4,2026-12-20,top,signoff,32.0,0.0,11.1,0,0,1572.2,,FAIL: run 4 with the previous partition build's views and GDS; 22 checks pass (slack DRC LVS routing gatesim bench coverage mutants power); IR 8.73%; 5 slew pins (381.3 ps); crossings structure equiv rtl entries missing from the configuration; 86.3 mW
+stream_signoff_04,2026-12-20,stream,signoff,1.1,0.0,7.9,0,0,3788.4,,FAIL only on the pending row that nothing fails under any more: 26 checks pass; no slew pin over the limit; 5.68 mW; run without --record

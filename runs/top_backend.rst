@@ -397,3 +397,54 @@ Overflow                           0               0
 The picture (run 4 after global route) shows the lane 1 and lane 2 SRAMs
 at the outer ends of partitions 1 and 2, and the top logic around the
 payload SRAMs only.
+
+7.4 Detailed route, final stage and sign-off of run 4
+-----------------------------------------------------
+
+The detailed route of run 4 converged after its fifth iteration on four
+threads in 29 minutes, where run 3 had not converged after 18:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4421.
+   [INFO DRT-0199]   Number of violations = 743.
+   [INFO DRT-0199]   Number of violations = 602.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 142155 um.
+
+The final stage (fill, extraction by the flow) read +32.0 ps of setup at SS
+and +11.1 ps of hold at FF; the GDS merged the partition's GDS and left
+only the register-file macro empty, as ``GDS_ALLOW_EMPTY`` allows. The scan
+flush (``tests/scan/run.sh top``) shifted 773 cycles through all 36 chains
+(14,491 flip-flops) with no mismatch.
+
+Run 4 used the views and GDS of the previous partition build, kept in a
+copy while the partition was rebuilt, and a copy of
+``signoff/bbrx_top.toml`` that named them. Its full sign-off run
+(``top_signoff_run4``, not recorded) passed 22 checks, slack among them
+(+32.0 ps setup, +11.1 ps hold, both modes at SS, TT and FF), DRC (0
+judged markers on the 103 windows the deck drew), LVS, routing, gatesim,
+bench, coverage, mutants and power (86.3 mW). It failed these:
+
+=============  ==============================================  ===============================
+Check          Finding                                         Change that followed
+=============  ==============================================  ===============================
+structure      24 unread APB inputs not listed                 listed under [[allow]] with the
+                                                               RTL's reason
+equiv, rtl     scan muxes: no [[inserted]] entry               entry as at the partition
+crossings      1,096 crossings of the register file and the    five [[crossing]] entries
+               resets with no entry
+electrical     5 slew pins, worst ``output129/A`` 381.3 ps     port buffers at their ports,
+               (115 um net to an ``apb_prdata`` buffer) and    30% slew margin at global route
+               ``input80/A`` 376.9 ps (port 118 um from its
+               buffer)
+ir             8.73% at payload SRAM 0 (limit 1.5%), fed over  denser grid, SRAMs up to M7,
+               the whole M9 straps                             bumps as power.sources
+levels         the partition's report read FAIL at the time    partition rerun
+=============  ==============================================  ===============================
+
+The structure, equiv, rtl and crossings entries were checked on run 4's
+database with ``--only`` runs, each of which passed. Each SRAM draws
+6.33 mW in the power check: its Liberty's own 2.83 mW and the 3.5 mW of
+``power.macro_mw``, which the command adds to each instance.
