@@ -53,3 +53,5 @@ top_route_04,2026-12-20,top,route,,,,0,0,29470.0,10337,run 4: converged after it
 top_final_04,2026-12-20,top,final,32.0,0.0,11.1,0,0,,,run 4: extracted by the flow (partition views of the previous build); core_clk skew 61.6 ps and insertion 449.8 ps at SS
 top_signoff_run4,2026-12-20,top,signoff,32.0,0.0,11.1,0,0,1572.2,,FAIL: run 4 with the previous partition build's views and GDS; 22 checks pass (slack DRC LVS routing gatesim bench coverage mutants power); IR 8.73%; 5 slew pins (381.3 ps); crossings structure equiv rtl entries missing from the configuration; 86.3 mW
 stream_signoff_04,2026-12-20,stream,signoff,1.1,0.0,7.9,0,0,3788.4,,FAIL only on the pending row that nothing fails under any more: 26 checks pass; no slew pin over the limit; 5.68 mW; run without --record
+stream_route_04,2026-12-20,stream,route,,,,0,0,3819.0,25454,rebuild with the 20% slew margin; converged; 217243 um
+stream_signoff_05,2026-12-20,stream,signoff,1.1,0.0,7.9,0,0,3788.4,25454,PASS (signoff run --record): 26 checks pass; setup +1.1 ps SS; hold +7.9 ps FF; IR 0.23%; 5.68 mW; mutants 90% and 90%

@@ -1,15 +1,15 @@
 name,figure,value
 bbrx_stream,bench_throughput_mbps,20745
-bbrx_stream,cell_area_um2,3785.86
+bbrx_stream,cell_area_um2,3788.38
 bbrx_stream,core_area_um2,6164.42
 bbrx_stream,die_area_um2,6521.39
 bbrx_stream,excepted_endpoints,104
 bbrx_stream,exceptions,26
-bbrx_stream,hold_slack_ns,0.00908
+bbrx_stream,hold_slack_ns,0.007905
 bbrx_stream,max_delays_ns,2.625
 bbrx_stream,period_ns,0.868
-bbrx_stream,power_mw,5.67504
-bbrx_stream,setup_slack_ns,0.001734
+bbrx_stream,power_mw,5.68001
+bbrx_stream,setup_slack_ns,0.001107
 bbrx_stream,synth_cells,22968
 bbrx_stream,timed_endpoints,13116
-bbrx_stream,wire_length_um,217269
+bbrx_stream,wire_length_um,217243

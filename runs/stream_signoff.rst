@@ -174,3 +174,44 @@ The second run passed 25 checks, with coverage at 99.2% of lines and
 5.68 mW. The run was repeated for the electrical check alone once the
 pending row was written, and it then reads open. DRC ran on 36 of the
 die's 70 windows, as the command draws them.
+
+5. Rebuild with a 20% slew margin: SIGNOFF PASS
+===============================================
+
+The partition was rebuilt from its floorplan (the flow's stamps now take in
+the mission-mode SDC) with two changes in ``stream_grt.tcl``: slews keep
+20% under the limit at global route, where 10% had left one decoder net 1%
+over after extraction, and hold is repaired once more after the last setup
+repair, which had taken hold at FF from 10 to 3.9 ps. Global route read
++45.4 ps of setup and +10.0 ps of hold with no slew violator; the detailed
+route converged with 0 markers (217,243 um); the ECO found no pin over the
+slew limit and swapped 3 cells for setup.
+
+The first full run on it (``stream_signoff_04``) failed only because the
+pending row of the slew net had nothing left to fail under; with the row
+removed, ``signoff run signoff/bbrx_stream.toml -j 4 --record``
+(``stream_signoff_05``) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS bbrx_stream: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   figures: setup_slack_ns=0.001107 hold_slack_ns=0.007905 power_mw=5.68 wire_length_um=2.1724e+05
+
+=================================  ======================================
+Figure                             Value
+=================================  ======================================
+Setup, SS, func / shift            +1.1 ps / +208.2 ps
+Hold, FF, func and shift           +7.9 ps
+Placed cells                       25,454
+Static IR drop                     0.23% (1.6 mV)
+Power (workload)                   5.68 mW
+DRC                                0 judged markers (12,664 in rules that
+                                   stock blocks break too)
+Mutants caught, all / control      90% / 90%
+=================================  ======================================
+
+The LEF written by the hand-off is the same as the previous build's, byte
+for byte, so the top's floorplan holds.
+
+.. image:: stream_route_04.png
+   :width: 300
