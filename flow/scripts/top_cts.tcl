@@ -222,8 +222,11 @@ puts [format "top_cts: %d delay buffers, top registers %.1f ps, partition regist
 # macro's inputs need 50 ps of hold (55 with the derate), and the early
 # clock leaves its write data that much; its read data leaves early too.
 # Hung on a register leaf instead, the far deskew SRAMs came 200 ps late
-# and hold repair ran out of buffers.
-set sram_lead 40
+# and hold repair ran out of buffers. With a lead of 40 ps the SRAM clock
+# pins were the earliest core_clk sinks, and the skew across the hierarchy
+# read 103.4 ps at SS on run 5's final databases (limit 100 ps); 20 ps
+# keeps them inside it, and hold repair mends the rest of the SRAMs' hold.
+set sram_lead 20
 set sram_index 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {

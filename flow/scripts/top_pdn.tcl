@@ -26,15 +26,17 @@ set_layer_rc -layer M9 -resistance 0.01
 # ==========================================================================
 
 # Run 4's grid (M5 and M6 at 10.368 um, M7 at 20.736 um, M8 and M9 at
-# 41.472 um, SRAMs joined on M5 only) dropped 8.7% at the first payload
-# SRAM in sign-off (limit 1.5%): each SRAM draws 6.3 mW there, and its
-# current ran sideways on M6 to the nearest M7 strap, while cells between
-# an SRAM's halo and the next M5 strap hung on their rails alone. The
-# straps below are twice as dense on M5 and M6 and four times on M8 and
-# M9, and the SRAMs get M6 and M7 of their own (runs/top_backend.rst).
-set m5_pitch  [expr {$strap_pitch / 2}]
-set m6_pitch  [expr {$strap_pitch / 2}]
-set m7_pitch  $strap_pitch
+# 41.472 um, SRAMs joined on M5 only) dropped 8.7% at payload SRAM 0 in
+# sign-off, fed over the whole M9 straps (limit 1.5%): each SRAM draws
+# 6.3 mW there, its current ran along M6 to M7 straps 20.7 um apart, and
+# cells beside the SRAM halos hung on their rails. Run 5's grid (M5 and M6
+# at 5.184 um, M7 and the mesh at 10.368 um, SRAMs up to M7) dropped 1.71%
+# on VDD and 1.97% on VSS fed from bumps 41.472 um apart in both
+# directions. The straps below are denser again on M5 and M7, and the bumps
+# twice as dense along y (runs/top_backend.rst).
+set m5_pitch   [expr {$strap_pitch / 4}]
+set m6_pitch   [expr {$strap_pitch / 2}]
+set m7_pitch   [expr {$strap_pitch / 2}]
 set mesh_pitch $strap_pitch
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -79,20 +81,21 @@ pdngen
 # Bumps: the feed points that sign-off takes as power.sources
 # ==========================================================================
 
-# The mesh is fed from an assumed grid of bumps on M9, 41.472 um apart for
-# each net (four M9 straps of a net), VSS staggered half a pitch from VDD
-# in both directions. Each bump feeds its strap at five points under its
-# 10 um pad, 2 um apart. The points go to build/top/reports/bump_sources.toml,
-# and the stage fails unless signoff/bbrx_top.toml holds the same two lines.
+# The mesh is fed from an assumed grid of bumps on M9: for each net, one
+# column on every fourth M9 strap of the net (41.472 um apart) and one row
+# every 20.736 um, VSS offset from VDD by half of both. Each bump feeds its
+# strap at five points under its 10 um pad, 2 um apart. The points go to
+# build/top/reports/bump_sources.toml, and the stage fails unless
+# signoff/bbrx_top.toml holds the same two lines.
 set block       [ord::get_db_block]
 proc dbu {microns} {
   return [ord::microns_to_dbu $microns]
 }
-set bump_pitch  41.472
-set bump_every  4
+set bump_column_every 4
+set bump_row_pitch    20.736
 set bump_points {-4 -2 0 2 4}
-set bump_rows   [dict create VDD [expr {$bump_pitch / 2}] VSS $bump_pitch]
-set bump_first  [dict create VDD 0 VSS [expr {$bump_every / 2}]]
+set bump_rows   [dict create VDD [expr {$bump_row_pitch / 2}] VSS $bump_row_pitch]
+set bump_first  [dict create VDD 0 VSS [expr {$bump_column_every / 2}]]
 set core        [$block getCoreArea]
 set source_lines {}
 foreach net_name {VDD VSS} {
@@ -109,8 +112,8 @@ foreach net_name {VDD VSS} {
   set index 0
   foreach stripe $stripes {
     lassign $stripe x y1 y2
-    if {$index % $bump_every == [dict get $bump_first $net_name]} {
-      for {set y [dict get $bump_rows $net_name]} {[dbu $y] < [$core yMax]} {set y [expr {$y + $bump_pitch}]} {
+    if {$index % $bump_column_every == [dict get $bump_first $net_name]} {
+      for {set y [dict get $bump_rows $net_name]} {[dbu $y] < [$core yMax]} {set y [expr {$y + $bump_row_pitch}]} {
         foreach offset $bump_points {
           set point_y [dbu [expr {$y + $offset}]]
           if {$point_y > $y1 && $point_y < $y2} {
