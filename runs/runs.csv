@@ -55,3 +55,10 @@ top_signoff_run4,2026-12-20,top,signoff,32.0,0.0,11.1,0,0,1572.2,,FAIL: run 4 wi
 stream_signoff_04,2026-12-20,stream,signoff,1.1,0.0,7.9,0,0,3788.4,,FAIL only on the pending row that nothing fails under any more: 26 checks pass; no slew pin over the limit; 5.68 mW; run without --record
 stream_route_04,2026-12-20,stream,route,,,,0,0,3819.0,25454,rebuild with the 20% slew margin; converged; 217243 um
 stream_signoff_05,2026-12-20,stream,signoff,1.1,0.0,7.9,0,0,3788.4,25454,PASS (signoff run --record): 26 checks pass; setup +1.1 ps SS; hold +7.9 ps FF; IR 0.23%; 5.68 mW; mutants 90% and 90%
+top_grt_05,2026-12-20,top,grt,34.0,0.0,11.5,0,,29497.0,,run 5: routed partition views of this build; port buffers at their ports; grid of M5/M6 at 5.184 um; 162991 um; skew 70.8 ps and insertion 466.4 ps at SS; 8 threads
+top_route_05,2026-12-20,top,route,,,,0,0,29497.0,,run 5: converged after iteration 6 (5287 985 752 50 1 1 0) on 8 threads
+top_signoff_05,2026-12-20,top,signoff,15.8,0.0,11.8,0,0,1598.7,,FAIL on ir only (signoff run --record): 28 checks pass; IR 1.71% VDD and 1.97% VSS against 1.5% from bumps 41.472 um apart; 86.3 mW; DRC 0 judged; electrical clean
+own_flat_05,2026-12-20,hier,flat,-27.7,-49.9,7.9,,,,,make flat-timing on run 5: func SS fails on 2 endpoints (scan_in[10] to a partition SI pin -27.7 ps; a decoder path in u_stream0 -22.2 ps); func FF hold +7.9 ps; shift passes
+own_clock_05,2026-12-20,hier,clock,,,,,,,,make clock-hierarchy on run 5: core_clk skew 103.4 ps (limit 100) and insertion 475.3 ps at SS; 81.7 and 292.2 ps at FF; rx_clk 3.1 and 69.1 ps
+top_cts_07,2026-12-20,top,cts,6.9,0.0,13.3,,,,,run 6: SRAM clock lead 20 ps; 322 hold buffers
+top_grt_06,2026-12-20,top,grt,30.9,0.0,11.3,0,,,,run 6: denser grid (M5 2.592 um; M6 and M7 5.184 um); skew 64.1 ps and insertion 472.5 ps at SS

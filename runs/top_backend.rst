@@ -448,3 +448,54 @@ The structure, equiv, rtl and crossings entries were checked on run 4's
 database with ``--only`` runs, each of which passed. Each SRAM draws
 6.33 mW in the power check: its Liberty's own 2.83 mW and the 3.5 mW of
 ``power.macro_mw``, which the command adds to each instance.
+
+8. Run 5: on this build's partition
+===================================
+
+Run 5 rebuilt the top from its floorplan with the views of the partition
+rebuilt in this pass (the LEF unchanged), the port buffers moved to their
+ports, the 30% slew margin at global route and a first denser grid (M5 and
+M6 straps at 5.184 um, M7 and the M8/M9 mesh at 10.368 um, the SRAMs joined
+up to M7), fed from bumps 41.472 um apart. Every stage ran on eight
+threads. Global route read +34.0 ps of setup and +11.5 ps of hold with no
+overflow; the detailed route converged after its seventh iteration.
+
+The sign-off run (``signoff run signoff/bbrx_top.toml -j 8 --record``,
+``top_signoff_05``) passed 28 checks, electrical, crossings, equiv, rtl,
+structure, DRC, LVS and levels among them, and failed on IR alone:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 610 s
+           fail drop/VDD: 1.7141 % (at most 1.5), 12 mV at u_deskew/u_lane3/u_sram/u_macro (272.128, 137.76)
+           fail drop/VSS: 1.9663 % (at most 1.5), 13.8 mV at u_payload/u_sram1/u_macro (172.12, 137.376)
+   figures: setup_slack_ns=0.015823 hold_slack_ns=0.011848 power_mw=86.349 wire_length_um=1.4109e+05
+
+The project's own checks on run 5's final databases (``make own-checks``)
+passed the scan flush at both levels, the reset simulation, the latency
+bench, Gray skew, SLVT share, both floorplan checks and the partition's
+clock report, and failed two:
+
+* Flat timing, func at SS: -27.7 ps on two endpoints. ``scan_in[10]``
+  reaches a scan input inside ``u_stream1`` over 200 um of top-level wire
+  from its port buffer, now at the east edge, and the partition's own chain
+  of six hold buffers; and a decoder path inside ``u_stream0`` reads
+  -22.2 ps where the partition alone reads +1.1 ps, since the top's clock
+  reaches the partition's tree with another slew and a longer common path
+  under OCV. Hold at FF (+7.9 ps) and shift mode pass. Sign-off times the
+  same paths through the partition's Liberty view and passes them.
+* Clock skew across the hierarchy at SS: 103.4 ps (limit 100 ps), from the
+  SRAM clock pins, which the tree set 40 ps ahead of the registers, to the
+  latest register of ``u_stream1``; insertion 475.3 ps.
+
+The IR estimate (OpenROAD's ``analyze_power_grid`` on run 5's global-route
+database, with the sign-off run's instance powers and the kit's sheet and
+via resistances; an exploration that is not kept in the flow) read 1.40%
+and 1.48% for run 5's grid and bumps. It read 0.84% with the whole M9 fed,
+so both the grid below M9 and the bumps' spread counted. With bump rows
+every 20.736 um it read 1.23% and 1.12%; with the M7 straps at 5.184 um as
+well, 1.07%; with the M5 straps at 2.592 um as well, 0.94% and 0.92%. Run 6
+takes that last grid and bumps, and an SRAM clock lead of 20 ps.
+
+.. image:: top_route_05.png
+   :width: 600
