@@ -6,7 +6,7 @@
 # Included after flow.mk and backend.mk, whose flow_stage, stamp,
 # TOP_SETTINGS, ASAP7_DIR, STREAM_LEFS and STREAM_GDS_CELLS it uses
 
-.PHONY: top-repair top-cts top-grt top-route top-final top-gds top-backend
+.PHONY: top-repair top-cts top-grt top-route top-eco top-final top-gds top-backend
 
 TOP_BUILD = build/top
 TOP_FINAL = $(TOP_BUILD)/final
@@ -34,9 +34,20 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_grt.odb \
                           $(call stamp,top_6_route_odb,flow/scripts/top_route.tcl $(TOP_SETTINGS))
 	$(call flow_stage,top,6_route,top_route)
 
-$(TOP_FINAL)/final.odb: $(TOP_BUILD)/6_route.odb \
+# The ECO stage works on the routed database with its extracted parasitics:
+# Vt swaps of the same size, found in one session (stream_eco.tcl, which
+# takes the level from FLOW_LEVEL) and applied in another
+$(TOP_BUILD)/6_route.spef: $(TOP_BUILD)/6_route.odb $(call stamp,top_6_route_spef,flow/scripts/top_extract.tcl)
+	$(call flow_stage,top,6_extract,top_extract,FLOW_DATABASE=6_route.odb FLOW_OUTPUT=6_route.spef)
+
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef \
+                        $(call stamp,top_6_eco_odb,flow/scripts/stream_eco.tcl flow/scripts/top_eco_apply.tcl $(TOP_SETTINGS))
+	$(call flow_stage,top,6_eco,stream_eco)
+	$(call flow_stage,top,6_eco_apply,top_eco_apply)
+
+$(TOP_FINAL)/final.odb: $(TOP_BUILD)/6_eco.odb \
                         $(call stamp,top_final_odb,flow/scripts/top_final.tcl $(TOP_BACKEND_COMMON))
-	$(call flow_stage,top,7_final,top_final)
+	$(call flow_stage,top,7_final,top_final,FLOW_DATABASE=6_eco.odb)
 
 # ==========================================================================
 # GDS
@@ -76,6 +87,7 @@ top-repair: $(TOP_BUILD)/4_repair.odb
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
 top-route: $(TOP_BUILD)/6_route.odb
+top-eco: $(TOP_BUILD)/6_eco.odb
 top-final: $(TOP_FINAL)/final.odb
 top-gds: $(TOP_FINAL)/final.gds
 
