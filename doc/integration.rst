@@ -69,10 +69,21 @@ chain of a level's stitched netlist.
 ========
 
 Each partition has M1 and M2 rails and vertical M5 straps, which are its
-supply pins. The top adds M5 straps in the north band, M6 and M7 straps over
-everything, and an M8 and M9 mesh. The static IR-drop budget of 2.5% per
-rail is shared as 1.0% inside a partition and 1.5% at the top, measured with
-each SRAM counted at 3.5 mW.
+supply pins. The top adds M5 straps at 2.592 um, M6 and M7 straps at
+5.184 um over everything, M5 to M7 straps over each SRAM, and an M8 and M9
+mesh at 10.368 um (``flow/scripts/top_pdn.tcl``). The mesh is fed from an
+assumed grid of bumps on M9: for each net, columns 41.472 um apart (every
+fourth M9 strap of the net) and rows 20.736 um apart, VSS offset from VDD
+by half of both, each bump feeding its strap at five points under a 10 um
+pad. The package must supply bumps at these places, or the top's drop is
+to be measured again with its real ones (``power.sources`` in
+``signoff/bbrx_top.toml``, written by the power-grid stage).
+
+The static IR-drop budget of 2.5% per rail is shared as 1.0% inside a
+partition and 1.5% at the top. In the top's run each partition instance is
+loaded with the power of the partition's own run (5.68 mW), and each SRAM
+with its Liberty's own power (2.83 mW under the workload) plus the 3.5 mW
+that the limits file states, 6.33 mW in all.
 
 6. Hand-off views
 =================
