@@ -85,9 +85,10 @@ their plusargs) and the project's own scripts.
      - High
      - The flow's SDC leaves ``scan_en`` free; case analysis on it stays in
        the sign-off shift-mode SDCs.
-     - Shift-mode hold at FF in the full sign-off run (the partition's run
-       ``stream_signoff_03`` passes it, +9.1 ps), and the scan shift
-       simulation through every chain (passes on the final partition).
+     - Shift-mode hold at FF in the full sign-off runs (partition
+       ``stream_signoff_05`` +7.9 ps, top ``top_signoff_06e`` +12.2 ps), and
+       the scan shift simulation through every chain of both final
+       databases (``make own-checks``, passes at both levels).
    * - R7
      - The top has no register on ``rx_clkN``, so the partition's internal
        insertion counts against ``phy_phase_req``, which meets only below
@@ -98,9 +99,11 @@ their plusargs) and the project's own scripts.
        ports from the ``rx_clk`` pin with the top's buffer delays added, and
        adds hold delay on the inputs.
      - The partition's full sign-off run times its PHY ports from the
-       ``rx_clk`` pin and passes (``stream_signoff_03``, rx_clk insertion
-       75.9 ps at SS). The top's full sign-off run and the flat timing
-       script at SS and FF.
+       ``rx_clk`` pin and passes (``stream_signoff_05``). The top's full
+       sign-off run passes its PHY ports (``top_signoff_06e``). The flat
+       timing script on run 6 passes every PHY port at SS and FF (its only
+       misses are ``scan_in`` paths in func mode); rx_clk insertion across
+       the hierarchy 69.1 ps at SS.
    * - R8
      - 14,000 cells at 0.16 um2 need 4,150 um2 at 54%, and the plan's 3,400
        um2 starts at 66%.
@@ -190,5 +193,7 @@ gave the cases below.
        measured for it under the sustained workload. The sign-off command
        does this for a hardened block by default, from the partition's own
        full run.
-     - The top's full sign-off run (ir), once the partition's full run
-       exists. Not yet run.
+     - The top's full sign-off run (ir), which loaded each partition with
+       the 5.675 mW of the partition's own run and fed the grid from the
+       bumps: 1.46% against 1.5% (run ``top_signoff_06e``,
+       ``runs/top_backend.rst`` Section 9).

@@ -62,3 +62,9 @@ own_flat_05,2026-12-20,hier,flat,-27.7,-49.9,7.9,,,,,make flat-timing on run 5: 
 own_clock_05,2026-12-20,hier,clock,,,,,,,,make clock-hierarchy on run 5: core_clk skew 103.4 ps (limit 100) and insertion 475.3 ps at SS; 81.7 and 292.2 ps at FF; rx_clk 3.1 and 69.1 ps
 top_cts_07,2026-12-20,top,cts,6.9,0.0,13.3,,,,,run 6: SRAM clock lead 20 ps; 322 hold buffers
 top_grt_06,2026-12-20,top,grt,30.9,0.0,11.3,0,,,,run 6: denser grid (M5 2.592 um; M6 and M7 5.184 um); skew 64.1 ps and insertion 472.5 ps at SS
+top_route_06,2026-12-20,top,route,,,,0,0,,,run 6: converged after iteration 9 (... 866 766 38 4 1 1 0) on 8 threads; 132426 um
+top_signoff_06,2026-12-20,top,signoff,12.6,0.0,12.2,0,0,1615.6,10715,FAIL on electrical only (run stopped after IR passed and the files changed under it): one pin place1938/A 322.1 ps against 320 ps at SS; IR passed
+top_eco_06,2026-12-20,top,eco,12.6,0.0,12.2,,,,,run 6: driver place1939 BUFx6f RVT to LVT of the same size; every wire kept
+top_signoff_06e,2026-12-20,top,signoff,12.0,0.0,12.2,0,0,1615.6,10715,PASS (signoff run --record): 29 checks; IR 1.46% (10.2 mV) from the bumps; 86.4 mW; DRC 0 judged (120180 stock markers); mutants 93.3% and 95%; worst setup u_stream1 to scan_out[15]
+own_clock_06,2026-12-20,hier,clock,,,,,,,,make clock-hierarchy on run 6: core_clk skew 77.6 ps and insertion 476.6 ps at SS (68.0 and 292.0 at FF); rx_clk 3.1 and 69.1 ps; PASS
+own_flat_06,2026-12-20,hier,flat,-50.9,-108.6,7.9,,,,,make flat-timing on run 6: func SS fails on 4 endpoints, each a scan_in port into a partition's scan input (worst scan_in[6] -50.9 ps); decoder paths pass; func FF hold +7.9 ps; shift passes (+171.4 ps)

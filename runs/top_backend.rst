@@ -499,3 +499,62 @@ takes that last grid and bumps, and an SRAM clock lead of 20 ps.
 
 .. image:: top_route_05.png
    :width: 600
+
+9. Run 6: signed off
+====================
+
+Run 6 took the grid of Section 8's last estimate (M5 straps at 2.592 um,
+M6 and M7 at 5.184 um, the mesh at 10.368 um, the SRAMs up to M7), bump
+rows every 20.736 um (280 feed points on VDD, 245 on VSS) and an SRAM clock
+lead of 20 ps, from the power grid stage on. The tree stage inserted 322
+hold buffers (154 in run 5), global route read +30.9 ps and +11.3 ps with
+no overflow, and the detailed route converged with 0 markers (132,426 um).
+
+Its first sign-off run passed IR and failed electrical on one pin:
+``place1938/A`` read 322.1 ps against 320 ps at SS, at the far end of a
+180 um net driven by an RVT ``BUFx6f``. The new ECO stage of the top
+(``make top-eco``: ``top_extract.tcl``, ``stream_eco.tcl`` with
+``FLOW_LEVEL=top``, ``top_eco_apply.tcl``) moved that driver to LVT of the
+same size, with every wire kept, and the final stage now reads
+``6_eco.odb``. The sign-off run on it
+(``signoff run signoff/bbrx_top.toml -j 8 --record``):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD at the 280 points of power.sources; VSS at the 245 points of power.sources
+   PASS  drc          3 of 3 items passed, 1030 s
+   SIGNOFF PASS bbrx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.012019 hold_slack_ns=0.012186 power_mw=86.36 wire_length_um=1.3243e+05
+
+=================================  ======================================
+Figure                             Value
+=================================  ======================================
+Setup, SS, func / shift            +12.0 ps / +171.4 ps
+Hold, FF, func and shift           +12.2 ps
+Worst setup path                   ``u_stream1`` to ``scan_out[15]``
+Static IR drop                     1.46% (10.2 mV), limit 1.5%
+Power (workload)                   86.4 mW, 81.7 mW of it in the macros
+Placed cells of the top            10,715
+DRC                                0 judged markers (120,180 in rules
+                                   that stock blocks break too)
+Mutants caught, all / control      93.3% / 95%
+=================================  ======================================
+
+The drop is within its limit by 0.04 points of the supply: the grid is
+what this figure rests on, and any change to it needs the run again.
+
+The own checks on run 6's final databases (``make own-checks``) passed all
+but flat timing. Clock skew across the hierarchy read 77.6 ps at SS
+(103.4 ps in run 5) with 476.6 ps of insertion. Flat timing fails at SS in
+func mode on four endpoints, each a ``scan_in`` port into a scan input of a
+partition (worst ``scan_in[6]``, -50.9 ps): since the port buffers stand at
+the east edge, each such net crosses up to 250 um of the top on one
+repeater before the partition's chain of hold buffers, which flat timing
+sees with that wire's slew and the partition's view does not. The decoder
+path of run 5 passes. In func mode the scan inputs are not selected
+(``scan_en`` is 0), but the constraints time them, so the miss stands in
+``signoff/pending``.
+
+.. image:: top_route_06.png
+   :width: 600
