@@ -9,13 +9,19 @@ register file. It is built in ASAP7 at a 1.152 GHz core clock as a top
 (`bbrx_top`) with four copies of one hardened stream partition
 (`bbrx_stream`) and six 128 x 64 SRAMs.
 
-![Stream partition after detailed route and ECO, cells coloured by unit](runs/stream_route_03.png)
+![Top after detailed route (run 6): four partitions on the south edge, SRAMs and the top logic in the north band, cells coloured by unit](runs/top_route_06.png)
 
-The design is **not signed off**. The table below gives the specification's
-targets against the latest measured figures. Each figure names the run that
-made it (`runs/runs.csv` and the records beside it). The RTL of every figure
-is that of commit d619db0 (RTL freeze, below); the partition's figures come
-from the build of commit c2eeb52 and its sign-off run `stream_signoff_03`.
+Both levels pass the sign-off command: `signoff run signoff/bbrx_stream.toml`
+and `signoff run signoff/bbrx_top.toml` each end in **SIGNOFF PASS**
+(runs `stream_signoff_05` and `top_signoff_06e`, figures recorded in
+`runs/signoff.csv`). One of the project's own checks, flat timing across the
+hierarchy, still fails in mission mode on four scan-input paths (below). The
+table gives the specification's targets against the latest measured
+figures; each figure names the run that made it (`runs/runs.csv` and the
+records beside it). The RTL of every figure is that of commit d619db0 (RTL
+freeze, below); the layouts of both levels are the builds of the flow at
+commit 009a435 (the partition's flow files have not changed since commit
+f3d484a).
 Figures that rest on the SRAM's typical-only Liberty are estimates.
 
 | Target (specification) | Limit | Measured | Source |
@@ -24,36 +30,53 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
 | Decode latency, last coded bit to first information bit | <= 28 cycles | 15 cycles (R = 8) | `make latency` |
 | Realignment skew between streams | 64 symbols | 67 symbols passed | bench `test=skew64` |
 | Elastic buffer at +-300 ppm | no overflow or underflow | none | bench runs |
-| Partition cells (planned) | about 24,000 | 22,968 synthesized, 25,451 placed and routed | `stream_signoff_03` |
-| Top cells of its own (planned) | about 14,000 | 9,392 synthesized | `runs/top_place.rst` |
-| Partition setup, SS with OCV, func and shift | >= 0 ps | +1.7 ps (extracted) | `stream_signoff_03` |
-| Partition hold, FF | >= 0 ps | +9.1 ps (extracted) | `stream_signoff_03` |
-| Partition slew, capacitance | Liberty's limits | 4 load pins of one net 1.4 to 3.4 ps over 320 ps | `stream_signoff_03`, `signoff/pending` |
-| Top setup / hold, SS / FF | >= 0 ps | +30.1 / +13.2 ps after global route (estimate); not yet extracted | `runs/top_backend.rst` |
-| rx_clk skew / insertion from the partition pin | 80 ps / 350 ps | 3.2 ps / 75.9 ps at SS | `make stream-clock-report-final` |
-| core_clk skew across the hierarchy / insertion | 100 ps / 600 ps | 70.6 ps / 472.6 ps at SS after global route (estimate from the partition's view) | `runs/top_backend.rst` |
-| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 35.3 ps / 209.9 ps (extracted) | `runs/gray_skew.rst` |
-| SLVT share of cells | <= 35% | 9.5% (partition) | `make stream-slvt` |
-| Starting utilization, partition / top logic | 52% / 54% | 51.2% / 53.9% | `doc/floorplan.rst` |
-| Static IR drop, partition / top | 1.0% / 1.5% | 0.23% / not yet measured | `stream_signoff_03` |
-| DRC, LVS, routing | clean | partition clean (0 judged DRC markers, no open); top not yet routed | `stream_signoff_03` |
+| Partition cells (planned) | about 24,000 | 22,968 synthesized, 25,454 placed and routed | `stream_signoff_05` |
+| Top cells of its own (planned) | about 14,000 | 9,392 synthesized, 10,715 placed and routed | `top_signoff_06e` |
+| Partition setup, SS with OCV, func / shift | >= 0 ps | +1.1 / +208.2 ps (extracted) | `stream_signoff_05` |
+| Partition hold, FF | >= 0 ps | +7.9 ps | `stream_signoff_05` |
+| Top setup, SS with OCV, func / shift (estimate) | >= 0 ps | +12.0 / +171.4 ps | `top_signoff_06e` |
+| Top hold, FF (estimate) | >= 0 ps | +12.2 ps | `top_signoff_06e` |
+| Flat timing across the hierarchy, func SS / FF, shift SS / FF | >= 0 ps | **-50.9 ps** (4 scan_in paths) / +7.9 / +171.4 / +7.9 ps | `own_flat_06` |
+| Slew, capacitance | Liberty's limits | none over, both levels | `stream_signoff_05`, `top_signoff_06e` |
+| core_clk skew across the hierarchy / insertion from the top pin | 100 ps / 600 ps | 77.6 ps / 476.6 ps at SS | `make clock-hierarchy` on run 6 |
+| rx_clk skew / insertion from the partition pin | 80 ps / 350 ps | 3.1 ps / 69.1 ps at SS | `make clock-hierarchy` on run 6 |
+| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 35.8 ps / 211.8 ps (SS, extracted) | `make gray-skew-final` |
+| SLVT share of cells | <= 35% | 10.6% (partition), 0.14% (top) | `make stream-slvt`, `make top-slvt` |
+| Starting utilization, partition / top logic | 52% / 54% | 51.2% / 53.8% | `make stream-check`, `make top-check` |
+| Static IR drop, partition / top | 1.0% / 1.5% | 0.23% / 1.46% (fed from the assumed bumps) | `stream_signoff_05`, `top_signoff_06e` |
+| DRC, LVS, routing | clean | clean at both levels (0 judged DRC markers, no open or short) | `stream_signoff_05`, `top_signoff_06e` |
 | Coverage, lines and branches | >= 90% | 99.2% / 98.9% (partition), 99.3% / 99.0% (top) | `runs/coverage.rst` |
+| Mutants caught, all / control | 85% / 70% | 90% / 90% (partition), 93.3% / 95% (top) | `stream_signoff_05`, `top_signoff_06e` |
+
+Outlines: partition 67.392 x 96.768 um (6,521.4 um2); top die 311.040 x
+155.520 um (48,373 um2), partitions at a 77.760 um pitch with 10.368 um
+channels, top logic region 70.416 x 46.872 um.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the reference model and
 its cases, the RTL of both levels at full size, the top-level testbench
 (bench, coverage, gate-level simulation and mutants pass), the constraints
-by mode, the flow of both levels from synthesis to GDS, the partition's
-hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF), the scan
-chains with their shift simulation, the own checks in `make signoff`, and
-CI.
+by mode, the flow of both levels from synthesis through an ECO stage on the
+routed database to GDS, the partition's hand-off views (LEF, Liberty at SS,
+TT and FF, netlist, SPEF), scan with its shift simulation at both levels,
+the full sign-off runs of both levels (SIGNOFF PASS), every own check but
+flat timing, and CI.
 
-The partition's full sign-off run passes every check but electrical: four
-load pins of one decoder net stay up to 3.4 ps over the 320 ps slew limit,
-because their driver is already the fastest Vt of its size and the
-routed-database ECO keeps to Vt swaps. The top's detailed route, final stage, GDS and full sign-off run, flat timing across the hierarchy and the top's IR drop are open: the top's detailed route was rerun in this pass and had not converged when these figures were taken. Every open item stands in
-`signoff/pending` with its figure or the reason it has none.
+Open, each a row of `signoff/pending`:
+
+- Flat timing across the hierarchy fails at SS in mission mode on four
+  paths from `scan_in` ports into the partitions' scan inputs (worst
+  -50.9 ps). The port buffers stand at the east edge, each such net crosses
+  up to 250 um of the top on one repeater, and the partition's first hold
+  buffer then reads that wire's slew, which the partition's timing view
+  does not carry; sign-off, which times through the view, passes them.
+  Next: repeaters sized for these nets, or scan inputs left untimed in
+  mission mode, where `scan_en` is held at 0.
+
+Margins to watch: the top's IR drop is 1.46% against 1.5%, and the
+partition's setup slack +1.1 ps; a change to the grid or to the decoder
+needs its run again.
 
 RTL freeze is declared at commit d619db0, whose RTL (`rtl/`, `macros/`)
 every figure above uses. From here on an RTL change needs a reason from a
@@ -83,9 +106,8 @@ sign-off command on each and then the project's own checks: the scan flush
 of every chain at both levels, the four-state reset simulation, the decode
 latency, Gray pointer skew, SLVT share, the floorplan checks, clock skew and
 insertion per level and across the hierarchy, and flat timing. Each step's
-verdict is a line of `build/own/summary.txt`. It takes several hours. It has
-not yet run as a whole: its steps for the partition ran one by one
-(`runs/own_checks.rst`), and those for the top wait for the top's route.
+verdict is a line of `build/own/summary.txt`. It takes several hours from
+an empty build folder, most of it in the two detailed routes.
 
 ## Layout
 
@@ -109,6 +131,7 @@ not yet run as a whole: its steps for the partition ran one by one
 | `make bench` | sign-off command's function checks at both levels |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make stream-gds`, `make stream-handoff` | partition to GDS and its views for the top |
+| `make top-eco` | the top's Vt-swap ECO on its routed database |
 | `make top-gds` | top to GDS, with the partition's GDS merged |
 | `make stream-signoff` | full sign-off run of the partition |
 | `make signoff` | both levels from a clean checkout, sign-off runs and own checks |
