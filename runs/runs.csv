@@ -68,3 +68,4 @@ top_eco_06,2026-12-20,top,eco,12.6,0.0,12.2,,,,,run 6: driver place1939 BUFx6f R
 top_signoff_06e,2026-12-20,top,signoff,12.0,0.0,12.2,0,0,1615.6,10715,PASS (signoff run --record): 29 checks; IR 1.46% (10.2 mV) from the bumps; 86.4 mW; DRC 0 judged (120180 stock markers); mutants 93.3% and 95%; worst setup u_stream1 to scan_out[15]
 own_clock_06,2026-12-20,hier,clock,,,,,,,,make clock-hierarchy on run 6: core_clk skew 77.6 ps and insertion 476.6 ps at SS (68.0 and 292.0 at FF); rx_clk 3.1 and 69.1 ps; PASS
 own_flat_06,2026-12-20,hier,flat,-50.9,-108.6,7.9,,,,,make flat-timing on run 6: func SS fails on 4 endpoints, each a scan_in port into a partition's scan input (worst scan_in[6] -50.9 ps); decoder paths pass; func FF hold +7.9 ps; shift passes (+171.4 ps)
+make_signoff_01,2026-12-21,both,signoff,,,,,,,,make signoff as a whole on the builds of commit 009a435: SIGNOFF PASS at both levels (27 and 30 checks with the record check); every own check passes but flat_timing (func SS -50.9 ps on 4 scan_in paths)

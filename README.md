@@ -107,7 +107,9 @@ of every chain at both levels, the four-state reset simulation, the decode
 latency, Gray pointer skew, SLVT share, the floorplan checks, clock skew and
 insertion per level and across the hierarchy, and flat timing. Each step's
 verdict is a line of `build/own/summary.txt`. It takes several hours from
-an empty build folder, most of it in the two detailed routes.
+an empty build folder, most of it in the two detailed routes. It ran as a
+whole on the builds of commit 009a435: both sign-off runs passed and every
+own check but flat timing (`runs/own_checks.rst`, Section 2).
 
 ## Layout
 
