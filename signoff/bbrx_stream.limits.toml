@@ -32,3 +32,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: die 67.392 x 96.768 um, core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 6522

@@ -80,3 +80,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_mbps"
 min    = 20700
+
+# Outline at RTL freeze: die 311.040 x 155.520 um, a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max    = 48373
