@@ -66,10 +66,12 @@ module bbrx_elastic_buffer (
   // A shift chain rather than a counter times the announcement, so that it
   // settles from the reset alone. The pointer clears three cycles after the
   // announcement starts, and the announcement lasts at least nine cycles,
-  // which covers the read side's round trip of about 7 ns.
+  // which covers the read side's round trip of about 7 ns. While the read
+  // side announces its own reset, the announcement is held too, as the read
+  // side's acknowledgment that the write pointer has been cleared.
   always_ff @(posedge rx_clk) begin
     wr_reset_delay <= {wr_reset_delay[6:0], rx_rst_n};
-    wr_announce_n  <= rx_rst_n && (&wr_reset_delay);
+    wr_announce_n  <= rx_rst_n && (&wr_reset_delay) && rd_announce_seen_n;
   end
 
   assign wr_hold     = !rx_rst_n || !wr_announce_n || !rd_announce_seen_n;
@@ -109,7 +111,6 @@ module bbrx_elastic_buffer (
   // Read side (core_clk)
   // ==========================================================================
 
-  logic [3:0] rd_release_count;
   logic       wr_announce_seen_n;
   logic [3:0] wr_gray_sync;
   logic [3:0] rd_bin;
@@ -140,16 +141,16 @@ module bbrx_elastic_buffer (
   );
 
   // Reset announcement
-  // The announcement outlasts the core reset by 15 cycles, so that the write
-  // side has seen it and its cleared pointer has come back through the
-  // synchronizer before the read side samples that pointer again.
+  // The announcement outlasts the core reset until the write side answers
+  // with its own, so that the write pointer has been cleared and the read
+  // side holds until that pointer has come back through the synchronizer.
+  // A fixed length would end unseen while rx_clk is stopped, and the read
+  // side would then take the old write pointer as data.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_release_count <= 4'd0;
-      rd_announce_n    <= 1'b0;
+      rd_announce_n <= 1'b0;
     end else if (!rd_announce_n) begin
-      rd_release_count <= rd_release_count + 4'd1;
-      rd_announce_n    <= (rd_release_count == 4'd14);
+      rd_announce_n <= !wr_announce_seen_n;
     end
   end
 
