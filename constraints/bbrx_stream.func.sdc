@@ -99,41 +99,5 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
 # Crossings between rx_clk and core_clk
 # ==========================================================================
 
-# Gray write pointer into core_clk: the specification bounds every Gray bus
-# at 600 ps, which keeps its bits within one core_clk sample of each other;
-# no hold check between asynchronous clocks
-set write_pointer_sync [get_pins u_elastic_buffer/u_wr_gray_sync/stage1*/D]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_clk] -to $write_pointer_sync
-set_false_path -hold -from [get_clocks rx_clk] -to $write_pointer_sync
-
-# Gray read pointer into rx_clk, bounded as the write pointer
-set read_pointer_sync [get_pins u_elastic_buffer/u_rd_gray_sync/stage1*/D]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $read_pointer_sync
-set_false_path -hold -from [get_clocks core_clk] -to $read_pointer_sync
-
-# Single-bit synchronizers into core_clk (write side's reset announcement,
-# overflow flag, phase acknowledge): any bound will do, so they share the
-# Gray pointers' 600 ps and drop the hold check
-set core_bit_sync [get_pins {u_elastic_buffer/u_wr_announce_sync/stage1*/D u_elastic_buffer/u_overflow_sync/stage1*/D u_stream_ctrl/u_ack_sync/stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_clk] -to $core_bit_sync
-set_false_path -hold -from [get_clocks rx_clk] -to $core_bit_sync
-
-# Single-bit synchronizers into rx_clk (read side's reset announcement,
-# phase toggle), bounded as those into core_clk
-set rx_bit_sync [get_pins {u_elastic_buffer/u_rd_announce_sync/stage1*/D u_phy_capture/u_toggle_sync/stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_bit_sync
-set_false_path -hold -from [get_clocks core_clk] -to $rx_bit_sync
-
-# Elastic buffer entries are read on core_clk only after the write pointer
-# that covers them has passed both synchronizer stages, at least one core
-# period after the entry was written, so one core period bounds them
-set buffer_entries [get_cells u_elastic_buffer/store*]
-set_max_delay 868 -ignore_clock_latency -from $buffer_entries -to [get_clocks core_clk]
-set_false_path -hold -from $buffer_entries -to [get_clocks core_clk]
-
-# The phase request code changes only with its toggle, and the rx side
-# takes it at least two rx_clk cycles after the toggle, so one rx period
-# bounds it
-set phase_code [get_cells u_stream_ctrl/phase_code*]
-set_max_delay 1157 -ignore_clock_latency -from $phase_code -to [get_clocks rx_clk]
-set_false_path -hold -from $phase_code -to [get_clocks rx_clk]
+source [file join [file dirname [info script]] bbrx_stream.crossings.sdc]
+stream_crossings

@@ -67,26 +67,7 @@ set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}]
 # ==========================================================================
 
 # The synchronizers' first stages take SI in shift, so their functional
-# inputs reach no check here; the bounds of the functional mode stand in
-# case a path remains. Gray pointers and single-bit synchronizers: 600 ps,
-# no hold between asynchronous clocks.
-set core_sync [get_pins {u_elastic_buffer/u_wr_gray_sync/stage1*/D u_elastic_buffer/u_wr_announce_sync/stage1*/D u_elastic_buffer/u_overflow_sync/stage1*/D u_stream_ctrl/u_ack_sync/stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks rx_clk] -to $core_sync
-set_false_path -hold -from [get_clocks rx_clk] -to $core_sync
-
-# Synchronizers into rx_clk, bounded as those into core_clk
-set rx_sync [get_pins {u_elastic_buffer/u_rd_gray_sync/stage1*/D u_elastic_buffer/u_rd_announce_sync/stage1*/D u_phy_capture/u_toggle_sync/stage1*/D}]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_sync
-set_false_path -hold -from [get_clocks core_clk] -to $rx_sync
-
-# Elastic buffer entries, read only behind the synchronized write pointer:
-# one core_clk period of the functional mode
-set buffer_entries [get_cells u_elastic_buffer/store*]
-set_max_delay 868 -ignore_clock_latency -from $buffer_entries -to [get_clocks core_clk]
-set_false_path -hold -from $buffer_entries -to [get_clocks core_clk]
-
-# Phase request code, held while its toggle crosses: one rx_clk period of
-# the functional mode
-set phase_code [get_cells u_stream_ctrl/phase_code*]
-set_max_delay 1157 -ignore_clock_latency -from $phase_code -to [get_clocks rx_clk]
-set_false_path -hold -from $phase_code -to [get_clocks rx_clk]
+# inputs reach no check here; the functional mode's bounds stand in case
+# a path remains.
+source [file join [file dirname [info script]] bbrx_stream.crossings.sdc]
+stream_crossings

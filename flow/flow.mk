@@ -53,7 +53,8 @@ design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 
 STREAM_RTL      = $(call design_files,designs/bbrx_stream.json)
 # The flow's SDC sources the mission-mode SDC, so both are inputs of a stage
-STREAM_SETTINGS = flow/stream/settings.tcl constraints/bbrx_stream.flow.sdc constraints/bbrx_stream.func.sdc $(FLOW_COMMON)
+STREAM_SETTINGS = flow/stream/settings.tcl constraints/bbrx_stream.flow.sdc constraints/bbrx_stream.func.sdc \
+                  constraints/bbrx_stream.crossings.sdc $(FLOW_COMMON)
 
 stream-synth: build/stream/synth/1_synth.v
 

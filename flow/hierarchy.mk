@@ -8,7 +8,7 @@
 # session runs, whatever the others gave; the target then fails unless each
 # one wrote a PASS line.
 
-.PHONY: flat-timing clock-hierarchy
+.PHONY: flat-timing clock-hierarchy view-timing
 
 STA            ?= sta
 HIER_LOGS       = build/hier/logs
@@ -56,3 +56,15 @@ clock-hierarchy-%: $(FLAT_DATABASES)
 
 clock-hierarchy: $(addprefix clock-hierarchy-,$(CLOCK_SESSIONS))
 	$(call hier_summary,clock_hierarchy,$(addprefix func_,$(CLOCK_SESSIONS)))
+
+# ==========================================================================
+# The top through the partition's views, against flat timing
+# ==========================================================================
+
+# Reads the pin tables that flat-timing writes, so it runs after it; a
+# missing table fails the session
+view-timing-%: build/top/final/final.odb
+	$(call hier_session,view_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
+view-timing: $(addprefix view-timing-,$(FLAT_SESSIONS))
+	$(call hier_summary,view_timing,$(subst -,_,$(FLAT_SESSIONS)))

@@ -7,31 +7,36 @@
 # the others gave; a step's log is in build/own and its verdict a line of
 # build/own/summary.txt. The target fails when any step failed.
 
-.PHONY: signoff own-checks
-
-OWN_DIR = build/own
-
-# Step name and command; the command's exit status is the verdict
-define own_step
-	@echo "== $(1)"
-	@if ( $(2) ) > $(OWN_DIR)/$(1).log 2>&1; then \
-	  echo "PASS  $(1)" | tee -a $(OWN_DIR)/summary.txt; \
-	else \
-	  echo "FAIL  $(1)   (see $(OWN_DIR)/$(1).log)" | tee -a $(OWN_DIR)/summary.txt; \
-	fi
-endef
+.PHONY: signoff own-checks signoff-stream-release signoff-top-build signoff-top-release
 
 SUB_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(FLOW_THREADS)
+
+# Release runs judge the recorded builds again with the release bars. Each
+# has its own folder, so that the recorded run's reports stay, and runs
+# beside a build or the own checks at half the threads.
+RELEASE_DIR     = build/signoff_release
+RELEASE_THREADS = 4
 
 signoff:
 	rm -rf $(OWN_DIR)
 	mkdir -p $(OWN_DIR)
+	date -u +%s > $(OWN_DIR)/start_time
 	$(call own_step,stream_build,$(SUB_MAKE) stream-gds stream-handoff)
-	$(call own_step,stream_signoff,$(SIGNOFF) run $(STREAM_SIGNOFF) -j $(FLOW_THREADS))
-	$(call own_step,top_build,$(SUB_MAKE) top-gds)
-	$(call own_step,top_signoff,$(SIGNOFF) run $(TOP_SIGNOFF) -j $(FLOW_THREADS))
-	$(SUB_MAKE) own-checks OWN_APPEND=1
+	$(call own_step,stream_signoff,$(SIGNOFF) run $(STREAM_SIGNOFF) --record -j $(FLOW_THREADS))
+	-$(SUB_MAKE) -j 2 signoff-stream-release signoff-top-build
+	$(call own_step,top_signoff,$(SIGNOFF) run $(TOP_SIGNOFF) --record -j $(FLOW_THREADS))
+	-$(SUB_MAKE) -j 2 signoff-top-release own-checks OWN_APPEND=1
+	date -u +%s > $(OWN_DIR)/end_time
 	@! grep -q '^FAIL' $(OWN_DIR)/summary.txt
+
+signoff-stream-release:
+	$(call own_step,stream_release,$(SIGNOFF) run $(STREAM_SIGNOFF) --release -j $(RELEASE_THREADS) --out $(RELEASE_DIR)/bbrx_stream)
+
+signoff-top-build:
+	$(call own_step,top_build,$(SUB_MAKE) top-gds)
+
+signoff-top-release:
+	$(call own_step,top_release,$(SIGNOFF) run $(TOP_SIGNOFF) --release -j $(RELEASE_THREADS) --out $(RELEASE_DIR)/bbrx_top)
 
 # The project's own checks on the final databases of both levels
 own-checks:
@@ -48,6 +53,7 @@ own-checks:
 	$(call own_step,clock_stream,$(SUB_MAKE) stream-clock-report-final)
 	$(call own_step,clock_hierarchy,$(SUB_MAKE) clock-hierarchy)
 	$(call own_step,flat_timing,$(SUB_MAKE) flat-timing)
+	$(call own_step,view_timing,$(SUB_MAKE) view-timing)
 	@! grep -q '^FAIL' $(OWN_DIR)/summary.txt
 
 # ==========================================================================

@@ -12,7 +12,7 @@ TOP_BUILD = build/top
 TOP_FINAL = $(TOP_BUILD)/final
 
 # Scripts that every stage from the repair on sources
-TOP_BACKEND_COMMON = flow/scripts/fence_members.tcl flow/scripts/top_clock_report.tcl $(TOP_SETTINGS)
+TOP_BACKEND_COMMON = flow/scripts/fence_members.tcl flow/scripts/top_clock_report.tcl flow/scripts/partition_pin_buffers.tcl $(TOP_SETTINGS)
 
 # ==========================================================================
 # Stages, each one openroad session that saves its database

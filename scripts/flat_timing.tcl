@@ -156,46 +156,15 @@ set ::clock_tree_built [expr {!$ideal_clock}]
 read_sdc $sdc
 unset_case_analysis $partition_clock_pins
 
-# Each partition's own crossings between its rx_clk and core_clk, with the
-# bounds of its mode SDC and the same reasons: Gray pointers and single-bit
-# synchronizers at 600 ps, elastic buffer entries at one core_clk period
-# (read only behind the synchronized write pointer), the phase code at one
-# rx_clk period (held while its toggle crosses). None keeps a hold check,
-# because the clocks are asynchronous.
-proc partition_objects {command partition patterns} {
-  set objects {}
-  foreach pattern $patterns {
-    set found [$command -quiet $partition/$pattern]
-    if {![llength $found]} {
-      finish FAIL "$partition/$pattern of the partition's SDC matches nothing"
-    }
-    lappend objects {*}$found
-  }
-  return $objects
+# Each partition's own crossings between its rx_clk and core_clk, from the
+# file that the partition's mode SDCs read
+if {[catch {source constraints/bbrx_stream.crossings.sdc} message]} {
+  finish FAIL "constraints/bbrx_stream.crossings.sdc: $message"
 }
-
 foreach partition $partitions {
-  set rx_clock [get_clocks rx_clk[string index $partition end]]
-  set core_sync [partition_objects get_pins $partition {
-    u_elastic_buffer/u_wr_gray_sync/stage1*/D
-    u_elastic_buffer/u_wr_announce_sync/stage1*/D
-    u_elastic_buffer/u_overflow_sync/stage1*/D
-    u_stream_ctrl/u_ack_sync/stage1*/D}]
-  set rx_sync [partition_objects get_pins $partition {
-    u_elastic_buffer/u_rd_gray_sync/stage1*/D
-    u_elastic_buffer/u_rd_announce_sync/stage1*/D
-    u_phy_capture/u_toggle_sync/stage1*/D}]
-  set buffer_entries [partition_objects get_cells $partition u_elastic_buffer/store*]
-  set phase_code     [partition_objects get_cells $partition u_stream_ctrl/phase_code*]
-
-  set_max_delay 600 -ignore_clock_latency -from $rx_clock -to $core_sync
-  set_false_path -hold -from $rx_clock -to $core_sync
-  set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_sync
-  set_false_path -hold -from [get_clocks core_clk] -to $rx_sync
-  set_max_delay 868 -ignore_clock_latency -from $buffer_entries -to [get_clocks core_clk]
-  set_false_path -hold -from $buffer_entries -to [get_clocks core_clk]
-  set_max_delay 1157 -ignore_clock_latency -from $phase_code -to $rx_clock
-  set_false_path -hold -from $phase_code -to $rx_clock
+  if {[catch {stream_crossings $partition/ rx_clk[string index $partition end]} message]} {
+    finish FAIL "$partition crossings: $message"
+  }
 }
 
 # ==========================================================================
@@ -324,9 +293,20 @@ if {$ideal_clock} {
 }
 puts $channel ""
 puts $channel "Port budget references"
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $key ,] clock pin
-  puts $channel [format "  %-9s %s" $clock $pin]
+set sdc_copy $stem.resolved.sdc
+write_sdc -no_timestamp $sdc_copy
+set channel_sdc [open $sdc_copy r]
+set references {}
+foreach line [split [read $channel_sdc] \n] {
+  if {[regexp {\-clock \[get_clocks \{?([^\]\}]+)\}?\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    dict set references $clock $pin 1
+  }
+}
+close $channel_sdc
+foreach clock [lsort [dict keys $references]] {
+  foreach pin [lsort [dict keys [dict get $references $clock]]] {
+    puts $channel [format "  %-9s %s" $clock $pin]
+  }
 }
 puts $channel "  (a clock not listed counts from its pin)"
 puts $channel ""
@@ -357,6 +337,10 @@ foreach partition $partitions {
 report_checks -path_delay $path_delay \
   -through [get_pins -quiet {u_stream*/cfg_* u_stream*/sig_* u_stream*/dec_* u_stream*/sts_*}] \
   -group_path_count 5 -fields $fields -digits 1 >> $report_file
+
+# Partition pins, for the comparison with the top timed through the views
+source scripts/partition_pin_table.tcl
+write_pin_table $stem.pins.tsv $partitions $path_delay 1
 
 # ==========================================================================
 # Verdict

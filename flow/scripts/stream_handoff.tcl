@@ -50,6 +50,22 @@ read_sdc $flow_sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 
+# ==========================================================================
+# Input slew bound
+# ==========================================================================
+
+# The views state the slowest input edge that the top may deliver to each
+# data pin, as the pin's max_transition, so that the top's repair and its
+# slew checks hold it. Setup arcs are written at that bound and hold arcs at
+# a step edge, which keeps the model conservative for any edge within it.
+set input_slew_bound 50
+set bounded_pins {}
+foreach port [all_inputs -no_clocks] {
+  set_input_transition -max $input_slew_bound $port
+  set_input_transition -min 0 $port
+  dict set bounded_pins [get_name $port] $input_slew_bound
+}
+
 report_clock_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -58,7 +74,26 @@ report_worst_slack -min -digits 1
 # Views
 # ==========================================================================
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+set view_lib $view_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_lib
+
+# Each bounded pin gets its max_transition after its direction line
+set channel [open $view_lib r]
+set text [read $channel]
+close $channel
+set marked 0
+dict for {pin bound} $bounded_pins {
+  set quoted [string map {[ \\[ ] \\]} $pin]
+  set pattern "(\n(\\s*)pin\\(\"$quoted\"\\) \\x7B\\n\\s*direction : input;\\n)"
+  incr marked [regsub $pattern $text "\\1\\2  max_transition : $bound;\n" text]
+}
+if {$marked != [dict size $bounded_pins]} {
+  error "max_transition written on $marked of [dict size $bounded_pins] input pins of $view_lib"
+}
+set channel [open $view_lib w]
+puts -nonewline $channel $text
+close $channel
+puts "handoff: max_transition on $marked input pins of $view_lib"
 
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef

@@ -96,6 +96,9 @@ report_tns -digits 1
 # top's long nets.
 set slew_margin 30
 repair_design -slew_margin $slew_margin
+estimate_parasitics -global_routing
+set pin_buffer_prefix grt
+source flow/scripts/partition_pin_buffers.tcl
 global_route -start_incremental
 source flow/scripts/fence_members.tcl
 detailed_placement
@@ -121,6 +124,9 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_c
 # which took the partition's hold from 10 to 3.9 ps
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
+estimate_parasitics -global_routing
+set pin_buffer_prefix grt_final
+source flow/scripts/partition_pin_buffers.tcl
 unset_dont_use [get_lib_cells {*_SL SDFH*}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set_dont_use [get_lib_cells {*_SL SDFH*}]

@@ -54,11 +54,132 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "top_repair: $moved port buffers moved to their ports"
+
+# ==========================================================================
+# Scan input repeaters
+# ==========================================================================
+
+# The scan ports stand on the east edge beside partition 3, and each chain
+# input runs to a pin on the north edge of its partition, up to 320 um away
+# for partition 0. Left to the repair, its repeaters followed the straight
+# line across the partitions and were legalized far off it, and the last
+# one drove 250 um of wire into the partition pin (flat timing, run 6). The
+# route is planned instead: north in the east margin to the band between
+# the partitions and the SRAMs, west along that band, and down to the pin,
+# with a repeater every repeater_pitch along it.
+set repeater_pitch 60.0
+set repeater_cell  BUFx4_ASAP7_75t_R
+set band_y [expr {[ord::dbu_to_microns [[[$block findInst [lindex $partitions 0]] getBBox] yMax]] + $macro_halo + 2.0}]
+
+proc path_point {points distance} {
+  foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+    if {$x1 eq ""} {
+      break
+    }
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} {
+      set fraction [expr {$length > 0 ? $distance / $length : 0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lrange $points end-1 end]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+# Each scan input is traced back from its partition pin through the buffers
+# that the earlier repairs put on it, which are removed, to its port buffer
+set repeaters 0
+foreach partition $partitions {
+  foreach load [[$block findInst $partition] getITerms] {
+    if {![string match scan_in* [[$load getMTerm] getName]] || [$load getNet] eq "NULL"} {
+      continue
+    }
+    set net [$load getNet]
+    set chain {}
+    set port_buffer {}
+    while {[set driver [net_driver $net]] ne ""} {
+      set inst [$driver getInst]
+      set input_net [[$inst findITerm A] getNet]
+      if {$input_net ne "NULL" && [llength [$input_net getBTerms]]} {
+        set port_buffer $inst
+        break
+      }
+      if {![string match BUFx* [[$inst getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        break
+      }
+      lappend chain [$inst getName]
+      set net [[$inst findITerm A] getNet]
+    }
+    if {$port_buffer eq "" || [[$port_buffer findITerm A] getNet] eq "NULL"
+        || ![string match scan_in* [[lindex [[[$port_buffer findITerm A] getNet] getBTerms] 0] getName]]} {
+      puts "top_repair: $partition/[[$load getMTerm] getName] is not fed from a scan port buffer, left alone"
+      continue
+    }
+    if {[llength $chain]} {
+      remove_buffers {*}$chain
+    }
+
+    # A repair buffer that took the port buffer's place moves to the port
+    set port [lindex [[[$port_buffer findITerm A] getNet] getBTerms] 0]
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set master [$port_buffer getMaster]
+    set x [expr {min(max(([$port_box xMin] + [$port_box xMax] - [$master getWidth]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$port_box yMin] + [$port_box yMax] - [$master getHeight]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $port_buffer setLocation $x $y
+
+    set source [$port_buffer getBBox]
+    set source_x [ord::dbu_to_microns [expr {([$source xMin] + [$source xMax]) / 2}]]
+    set source_y [ord::dbu_to_microns [expr {([$source yMin] + [$source yMax]) / 2}]]
+    lassign [$load getAvgXY] found pin_x pin_y
+    set pin_x [ord::dbu_to_microns $pin_x]
+    set pin_y [ord::dbu_to_microns $pin_y]
+    set points [list $source_x $source_y $source_x $band_y $pin_x $band_y $pin_x $pin_y]
+    set length [expr {abs($band_y - $source_y) + abs($source_x - $pin_x) + abs($band_y - $pin_y)}]
+    set count [expr {int(ceil($length / $repeater_pitch)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+      lassign [path_point $points [expr {$index * $length / ($count + 1)}]] x y
+      set name scan_repeater$repeaters
+      insert_buffer -buffer_cell $repeater_cell -net [get_nets [[$load getNet] getName]] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      incr repeaters
+    }
+    puts [format "top_repair: %s to %s/%s, %.0f um, %d buffers removed, %d repeaters" \
+      [$port getName] $partition [[$load getMTerm] getName] $length [llength $chain] $count]
+  }
+}
+puts "top_repair: $repeaters scan input repeaters"
+
 source flow/scripts/fence_members.tcl
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 slack_line ports
+
+# ==========================================================================
+# Partition pin slew
+# ==========================================================================
+
+# The partition's views give each input pin a max_transition, the slowest
+# edge at which its arcs were written. It is met here whatever the slack,
+# before the tree.
+repair_design
+estimate_parasitics -placement
+set pin_buffer_prefix place
+source flow/scripts/partition_pin_buffers.tcl
+source flow/scripts/fence_members.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+slack_line slew
 
 # ==========================================================================
 # Repair and legalize in rounds
