@@ -11,7 +11,8 @@
 TOP_BUILD = build/top
 TOP_FINAL = $(TOP_BUILD)/final
 
-# Scripts that every stage from the repair on sources
+# Scripts that every stage from the tree on sources. The repair writes no
+# clock report, so its stamp leaves the report out.
 TOP_BACKEND_COMMON = flow/scripts/fence_members.tcl flow/scripts/top_clock_report.tcl $(TOP_SETTINGS)
 
 # ==========================================================================
@@ -19,7 +20,7 @@ TOP_BACKEND_COMMON = flow/scripts/fence_members.tcl flow/scripts/top_clock_repor
 # ==========================================================================
 
 $(TOP_BUILD)/4_repair.odb: $(TOP_BUILD)/4_place.odb \
-                           $(call stamp,top_4_repair_odb,flow/scripts/top_place_repair.tcl $(TOP_BACKEND_COMMON))
+                           $(call stamp,top_4_repair_odb,flow/scripts/top_place_repair.tcl flow/scripts/fence_members.tcl $(TOP_SETTINGS))
 	$(call flow_stage,top,4_repair,top_place_repair)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_repair.odb \

@@ -5,7 +5,7 @@
 
 # Sourced by a stage with both corners loaded and clocks propagated. Each
 # register's latency is the mean of its early and late arrivals at one
-# corner, as the port budgets count it (clock_arrival of the SDC's helper).
+# corner, as the port budgets count it (at_mean_arrival in the SDC).
 # A partition's registers span its core_clk pin's arrival plus the clock
 # tree paths of its Liberty view at that corner.
 
@@ -40,17 +40,30 @@ proc clock_tree_paths {lib_file pin_name} {
   return $paths
 }
 
-# {corner {early ps late ps}} of a clock's rising arrival at a pin
+# {corner {early ps late ps}} of a clock's rising edge at a pin, from the
+# clock paths that OpenSTA keeps on the pin's vertex. A clock path's tag
+# reads "index corner transition clock edge (clock prop) ...". A pin can
+# hold several per corner, one for each exception state, so the earliest
+# and the latest are kept.
 proc clock_pin_times {pin clock} {
+  set edge_time [[sta::find_clock $clock] time rise]
   set vertex [lindex [$pin vertices] 0]
   set times {}
-  foreach {side name} {min early max late} {
-    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
-      lassign $key path_clock corner edge
-      if {$path_clock eq $clock && $edge eq "rise"} {
-        dict set times $corner $name [expr {$time * 1e12}]
+  foreach {min_max side} {min early max late} {
+    set paths [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      lassign [split [$path tag]] index corner transition path_clock path_edge kind
+      if {$kind ne "(clock" || $path_clock ne $clock || $path_edge ne "^"} {
+        continue
       }
+      set time [expr {([$path arrival] - $edge_time) * 1e12}]
+      if {[dict exists $times $corner $side]} {
+        set time [tcl::mathfunc::$min_max $time [dict get $times $corner $side]]
+      }
+      dict set times $corner $side $time
     }
+    $paths finish
   }
   return $times
 }
@@ -77,13 +90,24 @@ set report_name [expr {[info exists clock_report_name] ? $clock_report_name : "c
 set report [open $build_dir/reports/$report_name.rpt w]
 puts $report [format "%-22s %-5s %6s %8s %8s %8s %8s" item corner pins mean_ps min_ps max_ps late_ps]
 
+# The top's own registers: every core_clk register but the partitions and
+# SRAMs, which are blocks
 sta::worst_slack_cmd max
-set register_pins [lindex [::clock_arrival::measure core_clk] 1]
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+if {[llength $register_pins] == 0} {
+  error "clock_report: no register of the top on core_clk"
+}
+
 set clock_failures 0
 foreach corner {slow fast} {
   set means {}
   set lates {}
-  dict for {pin corners} $register_pins {
+  foreach pin $register_pins {
     set times [dict get [clock_pin_times $pin core_clk] $corner]
     lappend means [expr {([dict get $times early] + [dict get $times late]) / 2}]
     lappend lates [dict get $times late]

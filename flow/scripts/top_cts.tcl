@@ -142,13 +142,9 @@ estimate_parasitics -placement
 set clock_report_name 5_cts_clock_unbalanced
 source flow/scripts/top_clock_report.tcl
 
-proc top_register_mean {} {
-  sta::worst_slack_cmd max
-  return [expr {[dict get [lindex [::clock_arrival::measure core_clk] 2] slow] * 1e12}]
-}
-
 proc partition_middle {} {
   global partitions internal
+  sta::worst_slack_cmd max
   set total 0.0
   foreach name $partitions {
     set times [dict get [clock_pin_times [get_pins $name/core_clk] core_clk] slow]
@@ -194,8 +190,9 @@ foreach iterm $register_roots {
 }
 estimate_parasitics -placement
 
+# mean_clock_arrival gives the session's time unit, ps with these libraries
 set delay_step 20.0
-set top_mean [top_register_mean]
+set top_mean [mean_clock_arrival core_clk slow]
 set target [partition_middle]
 puts [format "top_cts: top registers %.1f ps, partition registers %.1f ps at SS" $top_mean $target]
 while {$target - $top_mean > $delay_step / 2} {
@@ -204,7 +201,7 @@ while {$target - $top_mean > $delay_step / 2} {
   }
   add_delay $register_net $delay_x $delay_y
   set previous $top_mean
-  set top_mean [top_register_mean]
+  set top_mean [mean_clock_arrival core_clk slow]
   set target [partition_middle]
   if {$top_mean - $previous > 1.0} {
     set delay_step [expr {$top_mean - $previous}]
@@ -252,7 +249,7 @@ foreach inst [$block getInsts] {
   set pin [$inst getName]/rclk
   set sram_step 20.0
   set arrival [pin_mean $pin]
-  set target [expr {[top_register_mean] - $sram_lead}]
+  set target [expr {[mean_clock_arrival core_clk slow] - $sram_lead}]
   set tap_pin [[[$tap_net getFirstOutput] getInst] findITerm A]
   while {$arrival - $target > $sram_step / 2 && $tap_input ne $register_net} {
     set tap_input [[[[$tap_input getFirstOutput] getInst] findITerm A] getNet]
