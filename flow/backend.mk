@@ -36,9 +36,9 @@ $(STREAM_BUILD)/6_route.spef: $(STREAM_BUILD)/6_route.odb $(call stamp,stream_6_
 	$(call flow_stage,stream,6_extract,stream_extract,FLOW_DATABASE=6_route.odb FLOW_OUTPUT=6_route.spef)
 
 $(STREAM_BUILD)/6_eco.odb: $(STREAM_BUILD)/6_route.odb $(STREAM_BUILD)/6_route.spef \
-                           $(call stamp,stream_6_eco_odb,flow/scripts/stream_eco.tcl flow/scripts/stream_eco_apply.tcl $(STREAM_SETTINGS))
+                           $(call stamp,stream_6_eco_odb,flow/scripts/stream_eco.tcl flow/scripts/eco_apply.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,6_eco,stream_eco)
-	$(call flow_stage,stream,6_eco_apply,stream_eco_apply)
+	$(call flow_stage,stream,6_eco_apply,eco_apply)
 
 STREAM_ROUTED = $(if $(wildcard flow/scripts/stream_eco.tcl),$(STREAM_BUILD)/6_eco.odb,$(STREAM_BUILD)/6_route.odb)
 

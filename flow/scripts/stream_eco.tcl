@@ -108,7 +108,7 @@ report_check_types -max_slew -max_capacitance -violators
 # ==========================================================================
 
 # The swaps are applied to the routed database in a session of its own
-# (stream_eco_apply.tcl): the incremental global route here drops the
+# (eco_apply.tcl), because the incremental global route here drops the
 # detailed wires of every net it touched, three nets in the first run.
 set stream [open $build_dir/6_eco_swaps.txt w]
 set count 0

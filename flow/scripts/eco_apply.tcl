@@ -1,12 +1,13 @@
 # ==========================================================================
-# stream_eco_apply.tcl
-# Vt swaps applied to the routed partition
+# eco_apply.tcl
+# Vt swaps applied to a routed database
 # ==========================================================================
 
 # A session of its own: in the ECO's session the incremental global route
 # drops the detailed wires of every net that it touched (three opens in the
-# first sign-off run)
-source flow/stream/settings.tcl
+# partition's first sign-off run). The level comes from FLOW_LEVEL, as in
+# stream_eco.tcl.
+source flow/$::env(FLOW_LEVEL)/settings.tcl
 read_db $build_dir/6_route.odb
 
 set block [ord::get_db_block]
