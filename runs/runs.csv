@@ -69,3 +69,6 @@ top_signoff_06e,2026-12-20,top,signoff,12.0,0.0,12.2,0,0,1615.6,10715,PASS (sign
 own_clock_06,2026-12-20,hier,clock,,,,,,,,make clock-hierarchy on run 6: core_clk skew 77.6 ps and insertion 476.6 ps at SS (68.0 and 292.0 at FF); rx_clk 3.1 and 69.1 ps; PASS
 own_flat_06,2026-12-20,hier,flat,-50.9,-108.6,7.9,,,,,make flat-timing on run 6: func SS fails on 4 endpoints, each a scan_in port into a partition's scan input (worst scan_in[6] -50.9 ps); decoder paths pass; func FF hold +7.9 ps; shift passes (+171.4 ps)
 make_signoff_01,2026-12-21,both,signoff,,,,,,,,make signoff as a whole on the builds of commit 009a435: SIGNOFF PASS at both levels (27 and 30 checks with the record check); every own check passes but flat_timing (func SS -50.9 ps on 4 scan_in paths)
+top_cts_08,2026-12-21,top,cts,6.9,0.0,13.3,,,,,rerun of top_cts_07 on run 6's 4_repair.odb with the tree's own arrival query (commit a0822de): 5_cts.odb byte-identical; 10 delay buffers; skew 58.8 ps and insertion 459.1 ps at SS
+stream_eco_04,2026-12-21,stream,eco,1.1,0.0,7.9,,,,,rerun on the signed-off partition's routed database with eco_apply.tcl (commit 734dc9c): the same 3 swaps; 6_eco.odb byte-identical
+top_eco_07,2026-12-21,top,eco,12.6,0.0,12.2,,,,,rerun of top_eco_06 with eco_apply.tcl (commit 734dc9c): the same swap; 6_eco.odb byte-identical

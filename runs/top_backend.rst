@@ -558,3 +558,91 @@ path of run 5 passes. In func mode the scan inputs are not selected
 
 .. image:: top_route_06.png
    :width: 600
+
+10. Clock arrivals and the ECO apply script, rebuilt against run 6
+==================================================================
+
+The tree stage and its clock report (``top_cts.tcl``,
+``top_clock_report.tcl``) read the register arrivals through procedures
+inside ``/opt/signoff/sdc.tcl`` that are not its documented interface.
+They now query OpenSTA themselves. ``clock_pin_times`` walks the clock
+paths on the pin's vertex with OpenSTA's path iterator and keeps the
+earliest and latest rising arrival of the clock at each corner. The
+report's register list is ``all_registers -clock core_clk -clock_pins``
+without the blocks (partitions and SRAMs), and the delay loop of the tree
+stage takes the registers' mean from ``mean_clock_arrival core_clk slow``.
+The repair stage's stamp no longer includes the clock report, which it
+does not source. The two ECO apply scripts, which differed only in the
+settings they sourced, became one (``eco_apply.tcl``) that takes the level
+from ``FLOW_LEVEL`` like ``stream_eco.tcl``.
+
+10.1 Clock tree stage
+---------------------
+
+Each stage ran on four threads in a copy of run 6's builds, first with the
+scripts of run 6 and then with those of commit a0822de (the global route
+and final stages with the latter only). The repair stage
+also ran again, because its stamp changed. The table below compares the
+outputs with run 6's own files.
+
+=================================  ======================  ======================
+Output                             Scripts of run 6        Commit a0822de
+=================================  ======================  ======================
+``4_repair.odb``                   (not rerun)             byte-identical
+``5_cts.odb`` and its DEF          byte-identical          byte-identical
+Delay buffers (register / SRAM)    7 / 3                   7 / 3, same places
+Top registers, partitions (SS)     408.7 / 403.7 ps        408.7 / 403.7 ps
+``5_cts_clock*.rpt``, timing rpt   identical               identical
+Skew / insertion, SS               58.8 / 459.1 ps         58.8 / 459.1 ps
+Skew / insertion, FF               36.4 / 270.4 ps         36.4 / 270.4 ps
+``6_grt.odb``, ``6_grt_clock.rpt`` not rerun               identical
+``final_clock.rpt``, final DEF     not rerun               identical
+=================================  ======================  ======================
+
+The final stage was run on run 6's ``6_eco.odb``, and its SPEF differs
+from run 6's only in the date line. The stage logs match line for line
+but for run times. Cutting the tree (timing disabled through
+``clock_registers`` or ``clock_trunk_pair0``) makes the report stop with
+an error instead of giving a figure.
+
+10.2 ECO apply stage
+--------------------
+
+Both levels' ECO stage (``make stream-eco``, ``make top-eco``) ran on
+copies of run 6's routed databases and parasitics, first with the two old
+apply scripts and then with ``eco_apply.tcl`` (commit 734dc9c). The table
+below gives the results.
+
+==========  ===================================  ======================
+Level       Swaps                                ``6_eco.odb``
+==========  ===================================  ======================
+Partition   3 to SLVT in ``u_ldpc_decoder``      byte-identical
+Top         ``place1939`` BUFx6f RVT to LVT      byte-identical
+==========  ===================================  ======================
+
+The partition's final stage, run on the new ``6_eco.odb``, gave the same
+``final.odb``, DEF and netlist as run 6. Its LEF, Liberty and netlist
+views came out unchanged, and its SPEF views differ only in their date
+line.
+
+10.3 What make rebuilds
+-----------------------
+
+The first commit changes the stamps of the top's repair, tree, global
+route and final stages, so the top is rebuilt from its repair stage on.
+The repair, tree and global route stages gave run 6's databases, so the
+route starts from the same ``6_grt.odb``, but the route itself was not
+run again. The second changes
+only the two ECO stamps. After it a make of both levels reruns the ECO,
+final and GDS stages of each level and the partition's views, and since
+those views are unchanged, no earlier stage of the top runs again. Note
+that ``make -n`` lists every stage downstream of any stamp, because every
+stamp rule runs each time. The lists above come from dry runs in which
+the stamps whose content had not changed were given as old files
+(``-o``). A dry run can also list too little. After the partition's ECO
+had been rewritten, a real make of the top's ``6_eco.odb`` also ran the
+partition's final stage and views, which the dry run had not listed,
+because every top stage depends on the partition's views through its LEF.
+
+The route, extraction and GDS stages and the sign-off runs were not run
+again for these changes.
