@@ -9,6 +9,18 @@
 
 .PHONY: signoff own-checks signoff-stream-release signoff-top-build signoff-top-release
 
+OWN_DIR = build/own
+
+# Step name and command; the command's exit status is the verdict
+define own_step
+	@echo "== $(1)"
+	@if ( $(2) ) > $(OWN_DIR)/$(1).log 2>&1; then \
+	  echo "PASS  $(1)" | tee -a $(OWN_DIR)/summary.txt; \
+	else \
+	  echo "FAIL  $(1)   (see $(OWN_DIR)/$(1).log)" | tee -a $(OWN_DIR)/summary.txt; \
+	fi
+endef
+
 SUB_MAKE = $(MAKE) --no-print-directory FLOW_THREADS=$(FLOW_THREADS)
 
 # Release runs judge the recorded builds again with the release bars. Each
