@@ -37,6 +37,9 @@ class FrameSpec:
     errors: dict = field(default_factory=dict)
     # stream -> chips of the signaling field to flip
     signaling_errors: dict = field(default_factory=dict)
+    # stream -> symbols between a lone preamble's sync word and this burst's
+    # training, the preamble taking the place of the analog training
+    false_start: dict = field(default_factory=dict)
     random_errors: int = 0          # up to this many correctable errors per codeword
     expect: str = "ok"              # ok, crc, fail, drop
     note: str = ""
@@ -114,8 +117,14 @@ def build_case(spec, seed):
             for index, positions in sorted(errors.items()):
                 injected.append((f, s, index, list(positions)))
             word = phy.signaling_word(frame_spec.length, spec.rate)
-            deltas = phy.burst_deltas(sequences[s], word, codewords, frame_spec.analog, errors,
-                                      frame_spec.signaling_errors.get(s, ()))
+            gap = frame_spec.false_start.get(s)
+            if gap is None:
+                deltas = phy.burst_deltas(sequences[s], word, codewords, frame_spec.analog, errors,
+                                          frame_spec.signaling_errors.get(s, ()))
+            else:
+                lone = phy.preamble_deltas(sequences[s], frame_spec.analog - phy.TRAINING_LENGTH - gap)
+                deltas = np.concatenate([lone, phy.burst_deltas(sequences[s], word, codewords, gap, errors,
+                                                                frame_spec.signaling_errors.get(s, ()))])
             bursts[s].append((deltas, len(codewords), frame_spec.analog))
 
     # timeline shared by every stream, shifted by each stream's lead
@@ -125,15 +134,24 @@ def build_case(spec, seed):
         starts.append(t)
         t += max(len(bursts[s][f][0]) for s in enabled) + frame_spec.gap
 
+    # A burst behind a lone preamble is found only when its sync word ends
+    # after the groups that the search skips, and the frame is dropped
+    # otherwise
     lines = {}
     layout = {s: [] for s in enabled}
+    lone_ends = {s: [] for s in enabled}
     for s in enabled:
         pieces = [rng.integers(0, 4, spec.lead[s])]
         position = spec.lead[s]
         for f, (deltas, codewords, analog) in enumerate(bursts[s]):
             target = spec.lead[s] + starts[f]
             pieces.append(rng.integers(0, 4, target - position))
-            layout[s].append(target + analog + phy.TRAINING_LENGTH - 1)
+            gap = spec.frames[f].false_start.get(s)
+            if gap is not None:
+                lone_ends[s].append(target + analog - gap - 1)
+                layout[s].append(lone_ends[s][-1])
+            if gap is None or spec.frames[f].expect != "drop":
+                layout[s].append(target + analog + phy.TRAINING_LENGTH - 1)
             pieces.append(deltas)
             position = target + len(deltas)
         total = position + TAIL_SYMBOLS
@@ -163,6 +181,9 @@ def build_case(spec, seed):
         for fr in results[s]:
             if fr.rotation != spec.rotation[s]:
                 raise AssertionError("%s: stream %d rotation %d" % (spec.name, s, fr.rotation))
+            if fr.sync_end in lone_ends[s] and fr.valid:
+                raise AssertionError("%s: stream %d lone preamble at %d gave a valid word" % (
+                    spec.name, s, fr.sync_end))
     expected = [(f, fs) for f, fs in enumerate(spec.frames) if fs.expect != "drop"]
     if len(expected) != len(outcome.delivered):
         raise AssertionError("%s: %d frames delivered, %d expected" % (
@@ -383,9 +404,18 @@ def case_specs():
                   FrameSpec(200, bad_fcs=True, expect="crc", note="FCS inverted in bit 0"),
                   FrameSpec(300, signaling_errors={2: tuple(range(5 * 32, 5 * 32 + 20))}, expect="drop",
                             note="20 chips of stream 2's signaling bit 5 flipped"),
-                  FrameSpec(150, note="clean")],
+                  FrameSpec(150, note="clean"),
+                  FrameSpec(300, false_start={0: 16}, expect="drop",
+                            note="stream 0's sync word ends in the last group that the search skips"
+                                 " after a lone preamble"),
+                  FrameSpec(300, false_start={0: 20},
+                            note="stream 0's sync word ends in the first group searched after a lone"
+                                 " preamble")],
                  lead=(97, 101, 105, 109),
-                 description="Decoder failure, wrong FCS and a dropped frame between clean frames."),
+                 description="Decoder failure, wrong FCS and a dropped frame between clean frames, then"
+                             " two frames that stream 0 receives behind a lone preamble, whose"
+                             " signaling field ends 16 and 20 symbols before the frame's sync word"
+                             " does."),
     ]
     return specs
 

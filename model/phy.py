@@ -178,6 +178,13 @@ def payload_codewords(words, rate):
     return ldpc.code(rate).encode(info.reshape(blocks, k))
 
 
+def preamble_deltas(sequence, analog_length=ANALOG_LENGTH):
+    """Analog and digital training of a burst."""
+    analog = np.full(analog_length, 2, dtype=np.int64)
+    m = training_sequence(sequence)
+    return np.concatenate([analog, DIBIT_TO_DELTA[m, m]])
+
+
 def burst_deltas(sequence, word, codewords, analog_length=ANALOG_LENGTH,
                  codeword_errors=None, signaling_chip_errors=()):
     """Symbol deltas of one burst.
@@ -185,10 +192,7 @@ def burst_deltas(sequence, word, codewords, analog_length=ANALOG_LENGTH,
     codeword_errors maps a codeword index to codeword bit positions to flip.
     signaling_chip_errors lists chips whose two bits are flipped.
     """
-    analog = np.full(analog_length, 2, dtype=np.int64)
-
-    m = training_sequence(sequence)
-    training = DIBIT_TO_DELTA[m, m]
+    preamble = preamble_deltas(sequence, analog_length)
 
     chips = signaling_chips(word)
     for chip in signaling_chip_errors:
@@ -201,7 +205,7 @@ def burst_deltas(sequence, word, codewords, analog_length=ANALOG_LENGTH,
     air = ldpc.interleave(coded).reshape(-1, 2)
     payload = DIBIT_TO_DELTA[air[:, 0], air[:, 1]]
 
-    return np.concatenate([analog, training, signaling, payload])
+    return np.concatenate([preamble, signaling, payload])
 
 
 def modulate(deltas, rotation=0, phase=0):

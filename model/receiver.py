@@ -55,6 +55,13 @@ def correlations(b, word):
 
 SIGN_TO_ROTATION = {(1, 1): 0, (1, -1): 1, (-1, -1): 2, (-1, 1): 3}
 
+# Groups of four symbols. The first window searched after a core reset ends
+# in the 17th group, and the search skips the four groups after the one that
+# ends an invalid signaling field.
+GROUP = 4
+FIRST_GROUP = 16
+SKIPPED_GROUPS = 4
+
 
 def despread(delta):
     """Signaling word from 1024 rotated deltas."""
@@ -77,7 +84,7 @@ def receive(lines, sequence, threshold=48, iteration_limit=12, streams=4, positi
     c0 = correlations(b0, word)
     c1 = correlations(b1, word)
     hits = np.nonzero((np.abs(c0) >= threshold) & (np.abs(c1) >= threshold))[0]
-    hits = hits[hits >= phy.SYNC_LENGTH - 1]
+    hits = hits[hits >= GROUP * FIRST_GROUP]
 
     frames = []
     search_from = 0
@@ -98,8 +105,8 @@ def receive(lines, sequence, threshold=48, iteration_limit=12, streams=4, positi
                       signaling_end=start + phy.SIGNALING_LENGTH - 1,
                       word=signaling, valid=phy.signaling_valid(signaling))
         frames.append(frame)
-        search_from = start + phy.SIGNALING_LENGTH
         if not frame.valid:
+            search_from = GROUP * (frame.signaling_line + 1 + SKIPPED_GROUPS)
             continue
 
         # payload
@@ -107,7 +114,7 @@ def receive(lines, sequence, threshold=48, iteration_limit=12, streams=4, positi
         frame.rate = "3/4" if (signaling >> 16) & 1 else "1/2"
         frame.share = phy.share(frame.length, streams, position)
         frame.codewords = phy.codeword_count(frame.length, frame.rate, streams, position)
-        first = search_from
+        first = start + phy.SIGNALING_LENGTH
         last = first + frame.codewords * phy.CODEWORD_SYMBOLS
         if last > total:
             raise ValueError("payload runs past the end of the phy file")

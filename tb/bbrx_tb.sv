@@ -702,6 +702,7 @@ module bbrx_tb;
     expected_irq[3] = frames_seen_error > 0;
     expected_irq[12] = any_cw_fail;
     if (case_name == "errors") begin
+      expected_irq[4] = 1'b1;
       expected_irq[6] = 1'b1;
     end
     if (case_name == "decoder") begin
@@ -1541,7 +1542,7 @@ module bbrx_tb;
       "errors": begin
         case_name = "errors";
         set_ppm(-60.0, 140.0, -270.0, 30.0);
-        expected_dropped = 1;
+        expected_dropped = 2;
         expected_cw_fail[2] = 1;
       end
       "reset_core": begin
