@@ -386,9 +386,10 @@ def case_specs():
                  lead=(97, 98, 99, 100), rotation=(0, 1, 2, 3),
                  description="Residual rotation rho = stream number and sync-word end lane = stream number."),
         CaseSpec("resets", "3/4", 0xF,
-                 [FrameSpec(2000, gap=200), FrameSpec(2000, gap=200), FrameSpec(2000, gap=200)],
+                 [FrameSpec(2000, gap=200) for _ in range(5)],
                  lead=(97, 102, 107, 112),
-                 description="Three frames of 2000 bytes about 200 symbols apart, for reset runs."),
+                 description="Five frames of 2000 bytes about 200 symbols apart, for the reset and"
+                             " clock-stop runs."),
         CaseSpec("lengths", "3/4", 0xF,
                  [FrameSpec(n, gap=200) for n in range(61, 69)] + [FrameSpec(32, gap=200)],
                  lead=(97, 98, 99, 100),

@@ -198,8 +198,10 @@ module bbrx_tb;
 
   // Each edge is placed at its exact time from the start, so the ppm offset
   // holds on average although every delay is rounded to 1 ps. A clock held
-  // low until rx_hold_until_ns stands for a PHY that has lost its input.
+  // low until rx_hold_until_ns stands for a PHY that has lost its input, and
+  // the samples of the edges it misses are lost with it.
   real rx_hold_until_ns [4];
+  int  rx_missed [4];
 
   for (genvar s = 0; s < 4; s++) begin : g_rx_clock
     initial begin
@@ -208,6 +210,7 @@ module bbrx_tb;
       bit  rising;
       rx_clk[s] = 1'b0;
       rx_hold_until_ns[s] = 0.0;
+      rx_missed[s] = 0;
       wait (clocks_set);
       half_ns = RX_NOMINAL_NS / (1.0 + rx_ppm[s] * 1.0e-6) / 2.0;
       edge_ns = rx_phase_ns[s];
@@ -215,6 +218,9 @@ module bbrx_tb;
       forever begin
         #(edge_ns - $realtime);
         rx_clk[s] = rising && $realtime >= rx_hold_until_ns[s];
+        if (rising && !rx_clk[s]) begin
+          rx_missed[s]++;
+        end
         rising = !rising;
         edge_ns = edge_ns + half_ns;
       end
@@ -268,30 +274,46 @@ module bbrx_tb;
       phy_sample[s] = '0;
     end
 
-    // Line n of the file is driven after edge n, so the port holds it in
-    // the n-th cycle after the start
+    // Line n of the file is driven after edge n of the running clock, so the
+    // port holds it in the n-th cycle after the start. Lines of the edges
+    // that a stopped clock missed are skipped.
     always @(posedge rx_clk[s]) begin
+      int line;
+      line = line_next[s] + rx_missed[s];
+      rx_missed[s] = 0;
       if (stream_go) begin
-        if (line_next[s] < phy_len[s]) begin
-          phy_sample[s] <= phy_mem[s * MAX_LINES + line_next[s]];
+        if (line < phy_len[s]) begin
+          phy_sample[s] <= phy_mem[s * MAX_LINES + line];
         end else begin
           phy_sample[s] <= 8'($urandom);
         end
-        if (line_next[s] == rx_reset_on[s]) begin
+        if (line == rx_reset_on[s]) begin
           rx_rst_n[s] <= 1'b0;
         end
-        if (line_next[s] == rx_reset_off[s]) begin
+        if (line == rx_reset_off[s]) begin
           rx_rst_n[s] <= 1'b1;
         end
-        if (line_next[s] == rx_stop_line[s]) begin
+        if (line == rx_stop_line[s]) begin
           rx_hold_until_ns[s] = $realtime + 150.0;
         end
-        line_next[s] <= line_next[s] + 1;
+        line_next[s] <= line + 1;
       end else begin
         phy_sample[s] <= 8'($urandom);
       end
     end
   end
+
+  task automatic stop_rx_clock(input int s);
+    rx_hold_until_ns[s] = 1.0e9;
+    $display("%0.1f ns rx_clk%0d stopped at line %0d", $realtime, s, line_next[s]);
+  endtask
+
+  task automatic start_rx_clock(input int s);
+    $display("%0.1f ns rx_clk%0d restarts at line %0d, %0d cycles lost", $realtime, s,
+             line_next[s] + rx_missed[s], rx_missed[s]);
+    rx_hold_until_ns[s] = $realtime;
+    @(posedge rx_clk[s]);
+  endtask
 
   // Phase index of one symbol from its I and Q samples
   function automatic int phase_index(input logic i_bit, input logic q_bit);
@@ -946,13 +968,12 @@ module bbrx_tb;
   // Reset scenarios
   // ------------------------------------------------------------------------
 
-  // Core reset in the payload of frame 1, then configuration from the
+  // Core reset in the payload of frame 0, then configuration from the
   // first APB cycle after release; an access that early may fail, and is
   // then repeated
   task automatic run_core_reset();
     logic [31:0] rdata;
     bit          error;
-    int          tries;
 
     wait_line(0, burst_start[0][1] - 300);
     @(posedge core_clk);
@@ -985,6 +1006,13 @@ module bbrx_tb;
       frame_index++;
       frame_offset = 0;
     end
+    configure_after_core_reset(1);
+  endtask
+
+  task automatic configure_after_core_reset(input int next_frame);
+    logic [31:0] rdata;
+    bit          error;
+    int          tries;
 
     @(posedge apb_clk);
     tries = 0;
@@ -1005,9 +1033,75 @@ module bbrx_tb;
     $display("%0.1f ns CTRL written after core reset in %0d accesses", $realtime, tries);
     apb_expect(ADDR_THRESHOLD, 32'd48, "THRESHOLD after core reset");
     program_configuration();
-    if (burst_digital[0][1] > 0 && line_next[0] > burst_digital[0][1] + 192) begin
-      fail("configuration after core reset finished too late for frame 2");
+    if (burst_digital[0][next_frame] > 0 && line_next[0] > burst_digital[0][next_frame] + 192) begin
+      fail($sformatf("configuration after core reset finished too late for frame %0d", next_frame));
     end
+  endtask
+
+  // Clock stops fall 276 lines into a payload of 672 lines, far enough from
+  // the next burst for the configuration after a core reset
+  localparam int CLOCK_STOP_LINES = 1300;
+
+  // rx_clk0 and rx_clk2 stop in the payload of frame 3, as when the PHY
+  // loses lock. Both streams abort and the frame is closed with the
+  // frame-error bit. The core side is then reset while both clocks are
+  // stopped, and they run again only after the read sides have finished
+  // their reset, so each write side never sees that reset. The stop lines
+  // leave the write pointer at 12 on stream 0 and at 5 on stream 2 (RTL
+  // simulation, seed 1), above and below the buffer's eight entries.
+  task automatic run_clock_stop_core_reset();
+    logic [31:0] status;
+    real         deadline;
+
+    wait_line(0, burst_start[0][3] + CLOCK_STOP_LINES + 3);
+    stop_rx_clock(0);
+    wait_line(2, burst_start[2][3] + CLOCK_STOP_LINES + 10);
+    stop_rx_clock(2);
+
+    deadline = $realtime + 2000.0;
+    while (frame_index < 4 && $realtime < deadline) begin
+      @(posedge core_clk);
+    end
+    if (frame_index < 4) begin
+      fail("frame 3 not closed within 2 us of the clock stop");
+    end
+
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    apb_cycles(4);
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    if (frame_offset > 0) begin
+      fail($sformatf("core reset with rx_clk stopped abandoned frame %0d after %0d transfers", frame_index, frame_offset));
+    end
+    repeat (40) begin
+      @(posedge core_clk);
+    end
+    start_rx_clock(0);
+    start_rx_clock(2);
+
+    configure_after_core_reset(4);
+    apb_read(ADDR_STATUS, status);
+    if (status[11:8] != 4'h0 || status[7:4] != 4'h0) begin
+      fail($sformatf("STATUS %h after rx_clk0 and rx_clk2 ran again, expected no overflow or underflow", status));
+    end
+  endtask
+
+  // rx_clk0 stops near the end of the payload of frame 2, after stream 1's
+  // abort has closed the frame, and stream 0 aborts in turn. Its rx reset is
+  // asserted while the clock is stopped, which the rx side cannot see, and
+  // is held until the clock has run for 20 cycles.
+  task automatic run_clock_stop_rx_reset();
+    wait_line(0, burst_start[0][2] + CLOCK_STOP_LINES + 300);
+    stop_rx_clock(0);
+    #(100.0);
+    rx_rst_n[0] <= 1'b0;
+    #(200.0);
+    start_rx_clock(0);
+    repeat (20) begin
+      @(posedge rx_clk[0]);
+    end
+    rx_rst_n[0] <= 1'b1;
   endtask
 
   // APB reset during frame 2, over an access in progress, with apb_irq set
@@ -1589,7 +1683,7 @@ module bbrx_tb;
     // Each reset alone, and every stream's abort path once over the runs
     if (case_name == "resets") begin
       for (int s = 0; s < 4; s++) begin
-        need_bursts(s, 3);
+        need_bursts(s, 5);
       end
     end
     case (test_name)
@@ -1597,13 +1691,17 @@ module bbrx_tb;
         cut_mode[0] = CUT_OPEN;
         cuts_expected++;
         schedule_rx_reset(3, 2);
+        cut_mode[3] = CUT_CLOSE;
+        cuts_expected++;
       end
       "reset_rx": begin
         schedule_rx_reset(2, 0);
 
-        // Stream 1 loses its clock for 150 ns in frame 2, and must abort
-        // after 64 core cycles without a group, before the merge's own
-        // timeout of 320 cycles would close the frame
+        // Stream 1 loses its clock for 150 ns in frame 2 with no reset. It
+        // must abort after 64 core cycles without a group, before the
+        // merge's own timeout of 320 cycles would close the frame, and find
+        // frame 3 after its clock returns. Stream 0 stops later in the same
+        // frame, over an rx reset (run_clock_stop_rx_reset).
         rx_stop_line[1] = burst_start[1][2] + 1446;
         cut_mode[2] = CUT_CLOSE;
         cuts_expected++;
@@ -1679,6 +1777,10 @@ module bbrx_tb;
       begin
         if (test_name == "reset_core") begin
           run_core_reset();
+          run_clock_stop_core_reset();
+        end
+        if (test_name == "reset_rx") begin
+          run_clock_stop_rx_reset();
         end
         if (test_name == "reset_apb") begin
           run_apb_reset();
