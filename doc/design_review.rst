@@ -197,3 +197,39 @@ gave the cases below.
        the 5.675 mW of the partition's own run and fed the grid from the
        bumps: 1.46% against 1.5% (run ``top_signoff_06e``,
        ``runs/top_backend.rst`` Section 9).
+
+3. Findings from verification
+=============================
+
+Cases that the testbench found after the reviews are kept in the same form
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - ``rx_clk0`` stops in mid-frame with the write pointer at 12, and
+       ``core_rst_n`` is asserted and released while it is stopped. The read
+       side's reset announcement is over before the write side can see it,
+       so the write pointer is never cleared. The read side leaves reset
+       with its pointer at 0 against the old write pointer, takes 12 stale
+       groups (some of them twice) into frame sync and sets the sticky
+       underflow flag. With the pointer at 8 or less the stale groups pass
+       unflagged.
+     - Medium
+     - Open in the RTL. The specification (Section 4.8) now requires the
+       read side to stay in reset until the write side has seen the reset
+       and cleared its pointer, so that both sides restart empty when the
+       clock returns.
+     - Bench run ``test=reset_core``, frame 3: ``rx_clk0`` and ``rx_clk2``
+       stop with their write pointers at 12 and 5, the frame must be closed
+       with ``tlast`` and the frame-error bit, STATUS must show no overflow
+       or underflow after the restart and at the end, and frame 4 must be
+       delivered intact. The run fails on the underflow bit of stream 0 and
+       is listed in ``signoff/pending``.

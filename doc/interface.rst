@@ -190,6 +190,25 @@ core_rst_n alone during a frame             Every core-side output returns to 0.
 rx_rstN_n alone during a frame              Stream N ends its frame with an abort mark; the
                                             AXI4-Stream frame is closed with the frame-error
                                             bit, and the next frame is delivered intact.
+rx_clkN stops during a frame (the PHY has   Stream N ends its frame with an abort mark after
+lost lock)                                  64 core cycles without a group. The AXI4-Stream
+                                            frame is closed with a tkeep 0, tlast transfer
+                                            with the frame-error bit. The samples of the
+                                            stopped cycles are lost. When the clock returns,
+                                            the next frame is delivered intact.
+rx_rstN_n asserted while rx_clkN is         Acts when rx_clkN runs again, then as rx_rstN_n
+stopped                                     alone. A pulse that ends before the clock returns
+                                            is not seen, so rx_rstN_n must be held until
+                                            rx_clkN has run for three cycles.
+core_rst_n while an rx_clkN is stopped      As core_rst_n alone. A frame whose closing
+                                            transfer left before the reset stays closed.
+                                            Stream N's elastic buffer finishes its reset when
+                                            rx_clkN runs again, no stale or partial data of
+                                            stream N leaves the block, STATUS shows no
+                                            overflow or underflow of stream N, and the next
+                                            frame is delivered intact (specification
+                                            Section 4.8; the RTL at this revision sets the
+                                            underflow bit, design review V1).
 apb_rst_n alone                             The APB side resets. The configuration and the
                                             core side are not affected; apb_irq is 0 while
                                             the APB side is in reset.

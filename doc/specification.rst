@@ -410,8 +410,9 @@ rx_rst_n alone    The rx side and the elastic buffer reset. A frame in progress
                   ends with an abort mark. Frame sync returns to search.
 core_rst_n alone  The core side resets, and with it every core-side port. The
                   elastic buffer holds its write side idle and clears both
-                  pointers. The frame in progress is lost without a mark,
-                  since the top's core side resets with it.
+                  pointers (with ``rx_clk`` stopped, see Section 4.8). The
+                  frame in progress is lost without a mark, since the top's
+                  core side resets with it.
 ================  ==============================================================
 
 4.7 Phase request
@@ -427,6 +428,50 @@ from the request until the acknowledgement returns. A request that comes while
 ``sts_phase_busy`` is 1 is ignored. Requests are therefore at least the
 handshake round trip apart, over 16 ``rx_clk`` cycles. An rx reset drops a
 request in flight and acknowledges it.
+
+4.8 Loss of rx_clk
+------------------
+
+``rx_clk`` is recovered by the PHY and stops while the PHY has lost lock.
+The samples of the cycles in which it is stopped are lost, and the partition
+sees only that no group arrives. Every reset of the partition is synchronous
+behind its synchronizer, so a reset acts on the rx side only while
+``rx_clk`` runs. The PHY must therefore hold ``rx_rst_n`` asserted until
+``rx_clk`` has run for at least three cycles. A reset pulse that starts and
+ends while the clock is stopped is not seen.
+
+The cases below give the result in the partition.
+
+============================  ================================================================
+Case                          Result in the partition
+============================  ================================================================
+Stop in the signaling field   After 64 core cycles without a group the frame is aborted as in
+or the payload, no reset      Section 4.6, and frame sync returns to search. The elastic buffer
+                              keeps its pointers. When the clock runs again the write side
+                              goes on from where it stopped, the rest of the burst is searched
+                              like any other symbols, and the next burst is received intact.
+Stop of fewer than 64 core    Nothing is aborted. The frame goes on with the groups that follow
+cycles                        the gap, so its codewords are built from misplaced bits, and only
+                              the decoder and the CRC can flag it.
+``rx_rst_n`` asserted while   The frame is aborted by the gap as above. The rx side and the
+the clock is stopped          elastic buffer reset once the clock runs again, as for
+                              ``rx_rst_n`` alone (Section 4.6).
+``core_rst_n`` asserted       The core side resets as for ``core_rst_n`` alone. The read side
+while the clock is stopped    of the elastic buffer stays in reset until the write side has
+                              seen the reset and cleared its pointer, which needs ``rx_clk``.
+                              When the clock runs again both sides restart empty, no group
+                              written before the reset reaches frame sync, and neither the
+                              overflow nor the underflow flag is set.
+============================  ================================================================
+
+At the top a frame cut by a stop is closed early as in Sections 5.2 and 5.3. A
+core reset that comes before the closing transfer has left the block ends the
+frame without ``tlast`` instead, as a core reset alone does. The last row is
+the required behaviour. The RTL at this revision does not hold the read side
+(design review, V1). Its read side leaves reset about 17 core cycles after
+``core_rst_n`` is released, reads as many stale groups as the write pointer
+stood at when the clock stopped (up to 15, some of them twice) and sets the
+underflow flag when that pointer was 9 or more.
 
 5. Top
 ======
