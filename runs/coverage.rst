@@ -116,7 +116,9 @@ none is excluded.
   handshakes keep the pointers coherent while both clocks run. A core reset
   while an rx_clk is stopped would leave the write pointer uncleared, but
   whether the read side then sees more than eight entries depends on where
-  the write pointer stopped, which the bench cannot know.
+  the write pointer stopped, which the bench cannot know. Run
+  ``reset_core`` now places the stop from the RTL simulation and reaches
+  the flag, and fails there (Section 8).
 - The fourth group after an invalid signaling word in the very cycle of the
   check needs four groups in four core cycles. With the bench's 0.868 ns
   core clock that happens only for an rx_clk more than 64 ppm fast and at a
@@ -417,10 +419,169 @@ first version of the bench, with one new frame, was also run with
 20 in the partition, and 27 of 30 (mutant 11 lost, Section 7.2) and 19 of
 20 at the top.
 
-8. Not checked
+8. Clock stops and the search restart
+=====================================
+
+8.1 Stimulus
+------------
+
+Two kinds of case were added to existing runs, since the bench already has
+the twelve runs that the sign-off command takes. The first stops an
+``rx_clk`` in mid-frame, alone or over a reset of either domain
+(specification Section 4.8). The second tests where the search starts again
+after an invalid signaling word (specification Section 4.3). The ``resets``
+case went from three to five frames of 2,000 bytes for the first, so
+``reset_apb`` and ``backpressure`` also run two more whole frames. The
+``errors`` case got two frames of 300 bytes for the second.
+
+The bench now models a stopped ``rx_clk`` as a PHY that has lost lock: the
+lines of the cycles that the clock misses are lost. Before, the file paused
+with the clock, so a stream came back late by the length of the stop and
+could not be realigned with the others. The two earlier stops keep their
+results: stream 1's 150 ns in ``reset_rx`` and stream 3's 400 ns in
+``errors``, which falls before the first frame.
+
+The table below gives the new stimulus and what the bench checks.
+
+=============  ===============================================  ================================================
+Run, frame     Stimulus                                         Expected result, checked by the bench
+=============  ===============================================  ================================================
+reset_core, 3  rx_clk0 and rx_clk2 stop 279 and 286 lines into  the frame is closed with a tkeep 0, tlast
+               the payload, with their write pointers at 12     transfer and the frame-error bit, STATUS shows
+               and 5. After the closing transfer, core_rst_n    no overflow or underflow after the restart and
+               is held for 4 apb_clk cycles. Both clocks run    at the end, frame 4 is delivered intact and
+               again 40 core cycles after its release           nothing else leaves the block
+reset_rx, 2    rx_clk1 stops for 150 ns with no reset, as       the frame is closed with the frame-error bit,
+               before. rx_clk0 stops 576 lines into the         frames 3 and 4 are delivered intact, and STATUS
+               payload, rx_rst0_n is asserted 100 ns into the   shows no overflow or underflow
+               stop, the clock runs again after 300 ns and the
+               reset is released 20 rx_clk cycles later
+errors, 5      stream 0 receives a lone preamble whose          stream 0 reports an invalid word and skips the
+               signaling field ends 16 symbols before the       frame's sync word, so the frame is dropped whole
+               frame's sync word does                           and counted (FRAMES_DROPPED 2), IRQ_STATUS bit 4
+errors, 6      as frame 5, 20 symbols before                    the frame is delivered intact
+=============  ===============================================  ================================================
+
+The write pointers of ``reset_core`` were read from the RTL simulation at
+seed 1 and placed by moving the stop lines. The bench cannot see them at the
+ports. A pointer of 9 to 15 makes the read side see more than eight entries,
+which is the only case that the RTL flags. At 8 or less the stale groups pass
+into frame sync without any sign at the ports, which is why the run stops two
+streams.
+
+In frames 5 and 6 of ``errors`` the sync word ends 16 and 20 symbols after
+the lone preamble's signaling field, in the same lane. That is the last group
+that the search skips and the first group that it searches, so an RTL that
+skips three groups delivers frame 5 and one that skips five drops frame 6.
+Both streams' words are ordinary otherwise, and stream 0 is the partition's
+measured instance.
+
+8.2 Results
+-----------
+
+The bench groups of both levels were run on commit 0b686b8 with the
+commands below, with their own output folders.
+
+.. code-block:: text
+
+   signoff run signoff/bbrx_top.toml    --only lock,design,bench -j 3 --out build/dev_top_a
+   signoff run signoff/bbrx_stream.toml --only lock,design,bench -j 3 --out build/dev_stream_a
+
+Every run passes but ``reset_core``, which fails on the RTL at both levels.
+The cut frame and frame 4 are right. The first wrong output is the underflow
+bit of stream 0, read after both clocks run again, and the flag stays to the
+end of the run:
+
+.. code-block:: text
+
+   8445.6 ns rx_clk0 stopped at line 6565
+   8455.1 ns rx_clk2 stopped at line 6574
+   8519.9 ns frame 3 closed early after 92 of 250 transfers
+   8591.9 ns rx_clk0 restarts at line 6692, 126 cycles lost
+   8592.6 ns rx_clk2 restarts at line 6693, 118 cycles lost
+   9356.7 ns ERROR STATUS 00001100 after rx_clk0 and rx_clk2 ran again, expected no overflow or underflow
+   13246.7 ns ERROR STATUS shows elastic-buffer underflow on streams 0001
+
+The cause is in ``rtl/bbrx_elastic_buffer.sv``. The read side's reset
+announcement ends 15 cycles after its reset, and the write side can see it
+only through a synchronizer on ``rx_clk``. With the clock stopped the write
+pointer is never cleared, and the read side leaves reset with its pointer at
+0 against the old write pointer (design review V1). The run stays in the
+bench as a listed miss (``signoff/pending``). Part of the bench runs before
+and after is compared below.
+
+=============  ==============================  ==============================
+Level          Before (base_top)               After (dev_top_a, dev_stream_a)
+=============  ==============================  ==============================
+bbrx_top       12 of 12 runs pass, 20.8 s      11 of 12 runs pass, 24.7 s
+bbrx_stream    12 of 12 runs pass, 17.4 s      11 of 12 runs pass, 22.2 s
+               (Section 7.4)
+=============  ==============================  ==============================
+
+The times are the figure ``rtl_simulation_s`` of each run. The top's before
+column is a bench run of commit 8cdc679 on the same day, the partition's is
+the run of Section 7.4.
+
+Each new check was seen to fail once. The underflow check fails on the RTL
+itself, as above. With the old model's expectation for the ``errors`` case
+(Section 8.3) the bench fails on frame 5. With the lines of a stopped clock
+paused instead of lost, ``reset_rx`` times out on frame 3 and reads
+``FRAMES_DROPPED reads 00000006, expected 00000000``, because stream 0 comes
+back 259 lines late.
+
+8.3 The model before the fix
+----------------------------
+
+The reference model restarted the search at the first symbol after an
+invalid signaling field, where the specification and the RTL skip four
+groups. It now restarts with the windows that end in the fifth group after
+the one that holds the last signaling symbol. Its first searched window after
+a reset now ends in the 17th group instead of the 16th, which moves no case.
+
+The old model's expectation was shown to fail in two ways. The generator
+with the old ``model/receiver.py`` (commit 8cdc679) refuses the ``errors``
+case, because stream 0 then finds the sync word of frame 5 at symbol 30352:
+
+.. code-block:: text
+
+   AssertionError: errors: stream 0 syncs at [3168, 8336, 15520, 20352, 25520, 29312, 30352, 34476, 35520],
+   sent [3168, 8336, 15520, 20352, 25520, 29312, 34476, 35520]
+
+The old receiver and the merge were also run on the committed PHY files of
+the case. They expect 408 transfers in 6 frames and 1 drop, against 370
+transfers in 5 frames and 2 drops from the new model. The bench, built on
+the RTL and run with those expectations in a scratch copy of
+``tests/cases``, fails on the first transfer of frame 5, whose place frame 6
+takes:
+
+.. code-block:: text
+
+   18782.2 ns ERROR frame 4 transfer 0: got tdata db061a46d932e732 tkeep ff tlast 0 tuser 00,
+   expected tdata d9a654f7519df13a tkeep ff tlast 0 tuser 00
+
+With the new model's expectation the ``errors`` run passes at both levels.
+``make model-check`` and ``make cases-check`` pass.
+
+8.4 Coverage and mutants
+------------------------
+
+The coverage and mutant checks need every run to pass, the mutant check
+with no mutant on, so both stop with an error while ``reset_core`` fails.
+They are listed in ``signoff/pending`` with the gate-level runs of
+``reset_core``.
+
+9. Not checked
 ==============
 
 The gate-level runs (``gatesim``) were not run on the new stimulus. The
 reasoning of Section 7.3 was not proved by a tool, apart from the
 exhaustive check for top mutant 27. The CI targets, which run both levels
 side by side with -j 4, were not timed again with the new frames.
+
+The cases of Section 8 were not run on netlists. Stops shorter than the
+64-cycle gap, an rx reset pulse that starts and ends while its clock is
+stopped, and a core reset that comes before a stop's abort has closed the
+frame were not run. The stale groups that a core reset over a stopped clock
+leaves with a write pointer of 8 or less reach frame sync without any sign
+at the ports, so the bench shows the fault only through the underflow bit
+of the other stream.

@@ -56,7 +56,8 @@ channels, top logic region 70.416 x 46.872 um.
 
 Closed: the specification and interface (`doc/`), the reference model and
 its cases, the RTL of both levels at full size, the top-level testbench
-(bench, coverage, gate-level simulation and mutants pass), the constraints
+(bench, coverage, gate-level simulation and mutants passed on it before the
+clock-stop case below was added), the constraints
 by mode, the flow of both levels from synthesis through an ECO stage on the
 routed database to GDS, the partition's hand-off views (LEF, Liberty at SS,
 TT and FF, netlist, SPEF), scan with its shift simulation at both levels,
@@ -65,6 +66,13 @@ flat timing, and CI.
 
 Open, each a row of `signoff/pending`:
 
+- Bench run `test=reset_core` fails at both levels. An rx_clk stopped in
+  mid-frame over a core reset leaves the elastic buffer's write pointer
+  uncleared, and the read side then takes stale groups and, with the
+  pointer at 9 or more, sets the underflow flag (design review V1,
+  specification Section 4.8, `runs/coverage.rst` Section 8). Coverage,
+  mutants and that run's gate-level simulation cannot pass until the
+  elastic buffer is fixed.
 - Flat timing across the hierarchy fails at SS in mission mode on four
   paths from `scan_in` ports into the partitions' scan inputs (worst
   -50.9 ps). The port buffers stand at the east edge, each such net crosses
