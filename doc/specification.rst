@@ -453,9 +453,10 @@ or the payload, no reset      Section 4.6, and frame sync returns to search. The
 Stop of fewer than 64 core    Nothing is aborted. The frame goes on with the groups that follow
 cycles                        the gap, so its codewords are built from misplaced bits, and only
                               the decoder and the CRC can flag it.
-``rx_rst_n`` asserted while   The frame is aborted by the gap as above. The rx side and the
-the clock is stopped          elastic buffer reset once the clock runs again, as for
-                              ``rx_rst_n`` alone (Section 4.6).
+``rx_rst_n`` asserted while   A frame in progress is aborted, by the gap as above or by the
+the clock is stopped          reset once the clock runs. The rx side and the elastic buffer
+                              reset once the clock runs again, as for ``rx_rst_n`` alone
+                              (Section 4.6).
 ``core_rst_n`` asserted       The core side resets as for ``core_rst_n`` alone. The read side
 while the clock is stopped    of the elastic buffer stays in reset until the write side has
                               seen the reset and cleared its pointer, which needs ``rx_clk``.

@@ -1068,8 +1068,13 @@ module bbrx_tb;
 
     @(posedge core_clk);
     core_rst_n <= 1'b0;
+    repeat (6) begin
+      @(posedge core_clk);
+    end
+    check_outputs_zero = 1'b1;
     apb_cycles(4);
     @(posedge core_clk);
+    check_outputs_zero = 1'b0;
     core_rst_n <= 1'b1;
     if (frame_offset > 0) begin
       fail($sformatf("core reset with rx_clk stopped abandoned frame %0d after %0d transfers", frame_index, frame_offset));
