@@ -479,15 +479,18 @@ measured instance.
 8.2 Results
 -----------
 
-The bench groups of both levels were run on commit 0b686b8 with the
-commands below, with their own output folders.
+The bench groups of both levels were run on commit 0b686b8 and again on
+commit 718a5e5 with the commands below, each with its own output folder
+(``dev_top_a`` and ``dev_stream_a`` for the first).
 
 .. code-block:: text
 
-   signoff run signoff/bbrx_top.toml    --only lock,design,bench -j 3 --out build/dev_top_a
-   signoff run signoff/bbrx_stream.toml --only lock,design,bench -j 3 --out build/dev_stream_a
+   signoff run signoff/bbrx_stream.toml --only lock,design,bench -j 3 --out build/final_stream
+   signoff run signoff/bbrx_top.toml    --only lock,design,bench -j 3 --out build/final_top
 
-Every run passes but ``reset_core``, which fails on the RTL at both levels.
+Both gave the same results. Every run passes but ``reset_core``, which
+fails on the RTL at both levels, and each level ends in SIGNOFF PARTIAL with
+its bench group OPEN on that run's pending row.
 The cut frame and frame 4 are right. The first wrong output is the underflow
 bit of stream 0, read after both clocks run again, and the flag stays to the
 end of the run:
@@ -511,16 +514,18 @@ bench as a listed miss (``signoff/pending``). Part of the bench runs before
 and after is compared below.
 
 =============  ==============================  ==============================
-Level          Before (base_top)               After (dev_top_a, dev_stream_a)
+Level          Before                          After (final_top, final_stream)
 =============  ==============================  ==============================
-bbrx_top       12 of 12 runs pass, 20.8 s      11 of 12 runs pass, 24.7 s
-bbrx_stream    12 of 12 runs pass, 17.4 s      11 of 12 runs pass, 22.2 s
+bbrx_top       12 of 12 runs pass, 20.8 s      11 of 12 runs pass, 23.1 s
+bbrx_stream    12 of 12 runs pass, 17.4 s      11 of 12 runs pass, 18.5 s
                (Section 7.4)
 =============  ==============================  ==============================
 
-The times are the figure ``rtl_simulation_s`` of each run. The top's before
-column is a bench run of commit 8cdc679 on the same day, the partition's is
-the run of Section 7.4.
+The times are the figure ``rtl_simulation_s`` of each run, on a shared
+machine. The top's before column is a bench run of commit 8cdc679
+(``base_top``) on the same day, the partition's is the run of Section 7.4.
+The first runs after the change gave 24.7 s and 22.2 s. The workload run
+measured 20,745 Mb/s in every run, as before.
 
 Each new check was seen to fail once. The underflow check fails on the RTL
 itself, as above. With the old model's expectation for the ``errors`` case
@@ -569,6 +574,35 @@ The coverage and mutant checks need every run to pass, the mutant check
 with no mutant on, so both stop with an error while ``reset_core`` fails.
 They are listed in ``signoff/pending`` with the gate-level runs of
 ``reset_core``.
+
+To see whether the new stimulus keeps the bars, both checks were run on a
+scratch copy of commit 770fb29 whose only change stops rx_clk0 eight lines
+earlier in ``reset_core``, with its write pointer at 4. That run passes on
+the RTL, and the copy's pending rows for ``reset_core`` then fail as
+expected. The commands were the following, from the copy's root.
+
+.. code-block:: text
+
+   signoff run signoff/bbrx_stream.toml --only lock,design,bench,coverage,mutants -j 3 --out build/cm_stream
+   signoff run signoff/bbrx_top.toml    --only lock,design,bench,coverage,mutants -j 3 --out build/cm_top
+
+The table below gives the figures against those of Section 7.4.
+
+=============  ==================  ==================  ===============  ===============
+Level          Lines               Branches            Mutants, all     Mutants,
+                                                                        control
+=============  ==================  ==================  ===============  ===============
+bbrx_stream    99.241% (523/527),  98.851% (172/174),  27 of 30, as     18 of 20, as
+               as before           as before           before           before
+bbrx_top       99.278% (1100/      99.045% (415/419),  28 of 30, as     19 of 20, as
+               1108), as before    as before           before           before
+=============  ==================  ==================  ===============  ===============
+
+The survivors are those of Section 7.4. The underflow branch
+(``bbrx_elastic_buffer.sv:186``) stays uncovered in the copy, because its
+write pointers stay at 8 or below, and ``bbrx_frame_sync.sv:236`` stays
+uncovered too. The copy's bench lacks the check of the AXI4-Stream outputs
+during the second core reset, which commit 718a5e5 added afterwards.
 
 9. Not checked
 ==============
