@@ -223,13 +223,14 @@ below.
        underflow flag. With the pointer at 8 or less the stale groups pass
        unflagged.
      - Medium
-     - Open in the RTL. The specification (Section 4.8) now requires the
-       read side to stay in reset until the write side has seen the reset
-       and cleared its pointer, so that both sides restart empty when the
-       clock returns.
+     - The read side keeps announcing its reset until the write side
+       answers with its own announcement, which it gives only once it has
+       cleared its pointer, and holds until that ends. With the clock
+       stopped the read side stays idle, and both sides restart empty when
+       the clock returns (specification Section 4.8, commit 7777a2f).
      - Bench run ``test=reset_core``, frame 3: ``rx_clk0`` and ``rx_clk2``
        stop with their write pointers at 12 and 5, the frame must be closed
        with ``tlast`` and the frame-error bit, STATUS must show no overflow
        or underflow after the restart and at the end, and frame 4 must be
-       delivered intact. The run fails on the underflow bit of stream 0 and
-       is listed in ``signoff/pending``.
+       delivered intact. The run failed on the underflow bit of stream 0
+       before the fix and passes with it at both levels.

@@ -467,12 +467,10 @@ while the clock is stopped    of the elastic buffer stays in reset until the wri
 
 At the top a frame cut by a stop is closed early as in Sections 5.2 and 5.3. A
 core reset that comes before the closing transfer has left the block ends the
-frame without ``tlast`` instead, as a core reset alone does. The last row is
-the required behaviour. The RTL at this revision does not hold the read side
-(design review, V1). Its read side leaves reset about 17 core cycles after
-``core_rst_n`` is released, reads as many stale groups as the write pointer
-stood at when the clock stopped (up to 15, some of them twice) and sets the
-underflow flag when that pointer was 9 or more.
+frame without ``tlast`` instead, as a core reset alone does. The read side
+holds because its reset announcement lasts until the write side answers
+with an announcement of its own, which the write side gives once its
+pointer is cleared (design review, V1).
 
 5. Top
 ======

@@ -66,13 +66,6 @@ flat timing, and CI.
 
 Open, each a row of `signoff/pending`:
 
-- Bench run `test=reset_core` fails at both levels. An rx_clk stopped in
-  mid-frame over a core reset leaves the elastic buffer's write pointer
-  uncleared, and the read side then takes stale groups and, with the
-  pointer at 9 or more, sets the underflow flag (design review V1,
-  specification Section 4.8, `runs/coverage.rst` Section 8). Coverage,
-  mutants and that run's gate-level simulation cannot pass until the
-  elastic buffer is fixed.
 - Flat timing across the hierarchy fails at SS in mission mode on four
   paths from `scan_in` ports into the partitions' scan inputs (worst
   -50.9 ps). The port buffers stand at the east edge, each such net crosses
