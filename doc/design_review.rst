@@ -234,3 +234,19 @@ below.
        or underflow after the restart and at the end, and frame 4 must be
        delivered intact. The run failed on the underflow bit of stream 0
        before the fix and passes with it at both levels.
+   * - V2
+     - The scan input of partition 0 is fed from the east edge over 250 um
+       of the top on one repeater and sees a 669 ps edge. The partition's
+       view had written its arcs for a step edge, so the top's sign-off
+       passed the path while flat timing failed it by 50.9 ps (run 6). Of
+       the 164 data input pins of the four copies, 123 saw more than 50 ps.
+     - High
+     - The views give every data input pin a max_transition of 50 ps and
+       write their setup arcs at that edge. The top plans the scan inputs'
+       repeaters along the east margin and the band north of the
+       partitions, and buffers every partition input pin whose edge is over
+       35 ps at placement and at global route.
+     - Own checks ``flat_timing`` and ``view_timing`` in ``make signoff``:
+       flat timing at SS and FF in both modes, the views' slew bounds, and
+       the top timed through the views against flat timing by pin group
+       (``runs/top_backend.rst`` Section 11).

@@ -646,3 +646,75 @@ because every top stage depends on the partition's views through its LEF.
 
 The route, extraction and GDS stages and the sign-off runs were not run
 again for these changes.
+
+11. Run 7: the partition pins
+=============================
+
+Run 6 passed the top's sign-off while flat timing failed four scan input
+paths by up to 50.9 ps. The partition's views had been written with no
+input edge at all, so each setup arc held for a step at the pin, and
+nothing at the top bounded the edge. Timed through the views, run 6's top
+delivered 123 of the 164 data input pins of the four copies with more than
+50 ps at SS, the worst ``u_stream0/scan_in[1]`` with 669 ps, and the cfg
+and reset pins reached 190 to 310 ps from register-file buffers up to
+100 um away. The resizer holds the limit at a driver's output, not at a far
+load, so it had repaired none of them.
+
+The fix has three parts. ``stream_handoff.tcl`` gives every data input
+pin of the views a max_transition of 50 ps and writes the setup arcs at
+that edge and the hold arcs at a step. ``top_place_repair.tcl`` removes the
+repairs' buffers from the scan inputs and places repeaters every 60 um
+along the east margin and the band north of the partitions, 89 of them.
+``partition_pin_buffers.tcl`` puts a BUFx4 just outside the partition at
+every input pin whose edge is over 35 ps (70% of the bound), at placement
+(43 buffers in run 7) and twice at global route (none needed).
+
+Run 7 is a development build: the top of commit e879ca2 on run 6's
+partition, whose views were written again with the bound. The figures
+below come from ``make flat-timing view-timing`` on it, and from
+``scripts/view_timing.tcl`` on run 6's top with the same views (the
+"before" column of the slew line).
+
+==========================================  ======================  ======================
+Figure                                      Run 6                   Run 7
+==========================================  ======================  ======================
+Flat timing, func SS / FF                   -50.9 / +7.9 ps         +1.1 / +7.9 ps
+Flat timing, shift SS / FF                  +171.4 / +7.9 ps        +129.9 / +7.9 ps
+Worst scan_in path, flat, func SS           -50.9 ps                +15.8 ps
+Data input pins over 50 ps, SS              123 of 164 (669 ps)     0 of 164
+Top route, setup / hold                     +12.0 / +12.2 ps        +10.2 / +10.1 ps
+View against flat, cfg_* and scan_in, SS    +47.2 and +99.0 ps      -1.6 to +0.2 and
+                                                                    -5.3 to -1.2 ps
+==========================================  ======================  ======================
+
+Func SS's +1.1 ps in run 7 is the partition's own decoder path, the same
+as its sign-off. The slew bound was seen to fail on a bad input: run 6's
+top with the new views fails ``view_timing`` on its 123 pins.
+
+11.1 The top through the views against flat timing
+---------------------------------------------------
+
+``view_timing.tcl`` compares, for every pin group of every copy, the worst
+slack of the top timed through the views with that of flat timing. On the
+input groups the two now agree within 6 ps at SS. Other groups still lie
+further apart than the 17.4 ps (2% of the core period) that the check
+allows, so the check fails on run 7:
+
+- Outputs at SS (``dec_*``, ``sig_*``, ``sts_*``, ``scan_out``): the views
+  are 15 to 76 ps pessimistic. The model's clock-to-output arcs combine
+  the latest clock and the longest path over all registers of a pin.
+- Outputs and inputs at FF: the views are 20 to 31 ps optimistic on
+  ``dec_*``, ``sts_*``, ``sig_*``, ``phy_sample`` and two scan inputs. The
+  views carry no on-chip variation. write_timing_model ignores the
+  partition's 5% derate, and a derate set on the view's cell at the top
+  changed none of these figures, so the top's 5% never reaches the
+  partition's internal paths.
+- ``phy_sample`` at SS: 33 ps pessimistic, since the arcs are written at
+  50 ps and the top delivers about 23 ps from its port buffers.
+- ``phy_phase_req``: 18 ps optimistic. ``core_rst_n`` and ``rx_rst_n``:
+  47 and 243 ps optimistic. In the partition the resets are bounded by a
+  600 ps maximum delay that ignores clock latency, while flat timing times
+  them from the top's reset synchronizers against the core period.
+
+Flat timing passes at SS and FF in both modes and is the figure that
+stands for these paths. The agreement stays open in ``signoff/pending``.
