@@ -68,6 +68,7 @@ scan-top:
 -include flow/top_backend.mk
 -include flow/signoff.mk
 -include flow/hierarchy.mk
+-include flow/handoff.mk
 
 # --------------------------------------------------------------------------
 # Continuous integration
