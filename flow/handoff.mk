@@ -139,7 +139,7 @@ VIEW_SDC_SESSIONS   = $(foreach level,stream top,$(foreach mode,$(MODES),$(forea
 
 define view_session
 	mkdir -p $(VIEW_CHECK_DIR)/logs
-	$(1) $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_views.tcl \
+	HANDOFF_DIR=$(HANDOFF_DIR) $(1) $(STA) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_views.tcl \
 	  > $(VIEW_CHECK_DIR)/logs/$(2).log 2>&1 || true
 endef
 
@@ -159,4 +159,14 @@ check-views-model: check-views-flat
 
 check-views: $(addprefix check-views-sdc-,$(VIEW_SDC_SESSIONS)) check-views-files-stream check-views-files-top \
              check-views-model
-	VIEW_CHECK=compare $(STA) -no_init -no_splash -exit scripts/check_views.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) VIEW_CHECK=compare $(STA) -no_init -no_splash -exit scripts/check_views.tcl
+
+# ==========================================================================
+# Pin table of the integration notes
+# ==========================================================================
+
+# Generated from the delivered abstract into the committed table
+.PHONY: pin-table
+
+pin-table: $(TOP_OUT)/bbrx_top.lef
+	tclsh scripts/top_pin_table.tcl $< doc/integration_pins.rst 2
