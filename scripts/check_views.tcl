@@ -35,6 +35,13 @@ proc view_result {name verdict details} {
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
+proc file_text {file} {
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 proc require {name files} {
   foreach file $files {
     if {![file readable $file]} {
@@ -60,13 +67,30 @@ set port_groups {
   apb_out        output {apb_prdata* apb_pready apb_pslverr apb_irq}
 }
 
-# Worst setup path of a group; empty when none is timed
-proc worst_port_path {direction patterns} {
+# Every level's port groups, for the SDC comparison
+set sdc_port_groups [dict create top [concat $port_groups {
+  scan_in        input  {scan_in*}
+  scan_out       output {scan_out*}
+  resets         input  {core_rst_n rx_rst*_n apb_rst_n}
+}] stream {
+  cfg            input  {cfg_*}
+  sig            output {sig_*}
+  dec            output {dec_*}
+  sts            output {sts_*}
+  phy_sample     input  {phy_sample*}
+  phy_phase_req  output {phy_phase_req*}
+  scan_in        input  {scan_in*}
+  scan_out       output {scan_out*}
+  resets         input  {core_rst_n rx_rst_n}
+}]
+
+# Worst setup (max) or hold (min) path of a group; empty when none is timed
+proc worst_port_path {direction patterns {side max}} {
   set ports [get_ports $patterns]
   if {$direction eq "input"} {
-    set paths [find_timing_paths -from $ports -path_delay max -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -sort_by_slack]
   } else {
-    set paths [find_timing_paths -to $ports -path_delay max -group_path_count 1 -sort_by_slack]
+    set paths [find_timing_paths -to $ports -path_delay $side -group_path_count 1 -sort_by_slack]
   }
   set worst {}
   foreach path $paths {
@@ -116,7 +140,7 @@ if {$check eq "compare"} {
         set mode_figure    [session_figure ${stem}_mode failures]
         set handoff_figure [session_figure ${stem}_handoff failures]
         if {$mode_figure eq "" || $handoff_figure eq ""} {
-          lappend rows [format "%-22s %10s %10s %8s  FAIL" $stem - - -]
+          lappend rows [format "%-22s %10s %10s %8s  %2s %8s %-16s FAIL" $stem - - - - - -]
           continue
         }
         set difference [expr {$handoff_figure - $mode_figure}]
@@ -124,7 +148,43 @@ if {$check eq "compare"} {
         if {$verdict eq "FAIL"} {
           lappend failures "$stem differs by [format %.1f $difference] ps"
         }
-        lappend rows [format "%-22s %10.1f %10.1f %8.1f  %s" $stem $mode_figure $handoff_figure $difference $verdict]
+
+        # Port groups, each timed alike or untimed alike under both SDCs
+        set largest {0.0 -}
+        foreach kind {mode handoff} {
+          set file $check_dir/${stem}_$kind.groups
+          set group_lines($kind) {}
+          if {[file readable $file]} {
+            set group_lines($kind) [split [string trim [file_text $file]] \n]
+          }
+        }
+        set group_count [llength $group_lines(mode)]
+        if {!$group_count || $group_count != [llength $group_lines(handoff)]} {
+          set verdict FAIL
+          lappend failures "$stem: port groups missing"
+        }
+        foreach mode_line $group_lines(mode) handoff_line $group_lines(handoff) {
+          lassign $mode_line group mode_slack
+          lassign $handoff_line other handoff_slack
+          if {$group ne $other || ($mode_slack eq "untimed") != ($handoff_slack eq "untimed")} {
+            set verdict FAIL
+            lappend failures "$stem: $group $mode_slack against $other $handoff_slack"
+            continue
+          }
+          if {$mode_slack eq "untimed"} {
+            continue
+          }
+          set group_difference [expr {$handoff_slack - $mode_slack}]
+          if {abs($group_difference) > abs([lindex $largest 0])} {
+            set largest [list $group_difference $group]
+          }
+          if {abs($group_difference) > $bound} {
+            set verdict FAIL
+            lappend failures "$stem: $group differs by [format %.1f $group_difference] ps"
+          }
+        }
+        lappend rows [format "%-22s %10.1f %10.1f %8.1f  %2d %8.1f %-16s %s" $stem $mode_figure $handoff_figure \
+          $difference $group_count [lindex $largest 0] [lindex $largest 1] $verdict]
       }
     }
   }
@@ -150,8 +210,9 @@ if {$check eq "compare"} {
   set summary [open $check_dir/summary.txt w]
   puts $summary "View check, bound [format %.1f $bound] ps (2% of the $period ps core_clk period)"
   puts $summary ""
-  puts $summary "Worst setup (SS) and hold (FF) slack, mode SDC against the delivered SDC (ps)"
-  puts $summary [format "%-22s %10s %10s %8s" session mode handoff diff]
+  puts $summary "Worst setup (SS) and hold (FF) slack, mode SDC against the delivered SDC (ps),"
+  puts $summary "over the design and over each port group (the largest group difference shown)"
+  puts $summary [format "%-22s %10s %10s %8s  %2s %8s %-16s" session mode handoff diff \# group_diff group]
   puts $summary [join $rows \n]
   puts $summary ""
   if {[file readable $check_dir/port_model.rpt]} {
@@ -192,13 +253,6 @@ proc netlist_ports {netlist} {
     }
   }
   return $ports
-}
-
-proc file_text {file} {
-  set channel [open $file r]
-  set text [read $channel]
-  close $channel
-  return $text
 }
 
 if {$check eq "files"} {
@@ -419,14 +473,41 @@ if {$check eq "sdc"} {
   link_design $design
   read_spef $spef
 
+  # Sign-off reads the top with each partition as a macro, which
+  # at_mean_arrival leaves out in OpenROAD. OpenSTA would take a partition's
+  # clock pin as a register, so those pins are held while the mode SDC is
+  # read, as flat timing does.
+  set held {}
+  if {$level eq "top" && $kind eq "mode"} {
+    set held [get_pins -quiet [concat {*}[lmap partition $partitions {list $partition/core_clk $partition/rx_clk}]]]
+    if {[llength $held] != 2 * [llength $partitions]} {
+      view_result $name FAIL "the partitions' clock pins are not all found"
+    }
+    set_case_analysis 0 $held
+  }
   set ::clock_tree_built 1
   if {[catch {read_sdc $sdc} message]} {
     view_result $name FAIL "read_sdc: $message"
+  }
+  if {[llength $held]} {
+    unset_case_analysis $held
   }
   set worst [sta::worst_slack -$side]
   if {abs($worst) > 1e6} {
     view_result $name FAIL "no [dict get {max setup min hold} $side] path"
   }
+
+  # The worst path of each port group too, since a budget changed on a
+  # port with room would not move the design's worst slack
+  set groups {}
+  foreach {group direction patterns} [dict get $sdc_port_groups $level] {
+    set path [worst_port_path $direction $patterns $side]
+    set slack [expr {$path eq "" ? "untimed" : [format %.1f [get_property $path slack]]}]
+    lappend groups [format "%-16s %s" $group $slack]
+  }
+  set channel [open $check_dir/$name.groups w]
+  puts $channel [join $groups \n]
+  close $channel
   view_result $name PASS [format "worst %s %.1f ps" [dict get {max setup min hold} $side] $worst]
 }
 
