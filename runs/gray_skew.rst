@@ -7,46 +7,71 @@
 Run record: Gray bus skew and delay
 ===================================
 
-``make gray-skew`` reports, for each Gray pointer bus of the elastic buffer,
+The elastic buffer of each partition carries two 4-bit Gray pointers
+across its clocks: the write pointer from ``rx_clk`` into ``core_clk`` and
+the read pointer back. ``scripts/gray_skew.tcl`` reports, for each bus,
 the delay of every bit into the first synchronizer stage and the spread
-between bits, at SS and FF with 5% OCV and placement parasitics. A bit's
-delay is its 600 ps bound less its slack, so it counts from the launching
-clock pin with clock latency left out and the capture setup included, as
-the ``set_max_delay -ignore_clock_latency`` check does. The script fails
-when a bus exceeds the specification's 600 ps delay or 120 ps skew.
+between bits. A bit's delay is its 600 ps bound less its slack, so it
+counts from the launching clock pin with clock latency left out and the
+capture setup included, as the ``set_max_delay -ignore_clock_latency``
+check does. The script fails when a bus exceeds the specification's
+600 ps delay or 120 ps skew.
 
-On the placed partition (``runs/stream_place.rst``) both buses pass:
+1. Final databases, builds of commit 009a435, top run 6
+=======================================================
 
-.. code-block:: text
+``make gray-skew-final`` times the final partition alone in one OpenROAD
+session with SS and FF loaded and its extracted SPEF, and then each of
+the four copies in its place in the top, in one OpenSTA session a corner
+on both levels' final netlists and SPEF (``scripts/gray_skew_hierarchy.tcl``,
+loaded as flat timing loads them). It took 3 min 17 s on four threads and
+passed. The table below gives every bus (``build/stream/reports/gray_skew.rpt``).
 
-   bus            corner   bits max_ps min_ps skew_ps
-   write_pointer  slow        4  200.9  175.2   25.7
-   write_pointer  fast        4   96.4   82.6   13.8
-   read_pointer   slow        4  211.6  175.4   36.2
-   read_pointer   fast        4  102.4   83.2   19.3
-   gray_skew: PASS
+==========================  ======  ============  ============  ============
+Bus, copy                   Corner  Longest (ps)  Shortest      Skew (ps)
+                                                  (ps)
+==========================  ======  ============  ============  ============
+write_pointer, alone        SS      200.2         178.8         21.5
+write_pointer, alone        FF      96.2          84.5          11.6
+read_pointer, alone         SS      211.8         176.0         35.8
+read_pointer, alone         FF      102.9         83.5          19.4
+write_pointer, each copy    SS      201.4         182.4         18.9
+write_pointer, each copy    FF      95.7          86.1          9.5
+read_pointer, each copy     SS      210.5         179.4         31.1
+read_pointer, each copy     FF      101.0         84.7          16.3
+Limit                                600                        120
+==========================  ======  ============  ============  ============
 
-To see it fail, a copy of the placed database had bit 0 of the write
-pointer's first stage moved to the far corner of the partition:
+The four copies ``u_stream0`` to ``u_stream3`` gave the same figures to
+0.1 ps at both corners, so one row covers all four. Each bus lies wholly
+inside the partition, whose placement and routing are the same in every
+copy, and the delay counts from the launching register's clock pin, so
+the copies' different clock arrivals at their pins (145.8 to 146.6 ps at
+SS on ``core_clk``) do not enter it. What the top's context does change
+is the slew of the clocks that reach the partition's trees, and with it
+the launching flops' clock-to-output and the capture setup. In place the
+read pointer's skew is 4.7 ps smaller than alone, where the partition's
+SDC drives its clock pins from a BUFx2.
+
+The figure that covers all four copies is therefore the worse of the two
+sessions: 35.8 ps of skew and 211.8 ps of delay at SS (read pointer),
+against the limits of 120 ps and 600 ps.
+
+2. Earlier runs
+===============
+
+On the placed partition (``make gray-skew``, placement parasitics) both
+buses passed with 36.2 ps of skew and 211.6 ps of delay at SS
+(``runs/stream_place.rst``). On the final partition of run
+``stream_signoff_03`` the partition alone read 35.3 ps and 209.9 ps at SS.
+
+To see the script fail, a copy of the placed database had bit 0 of the
+write pointer's first stage moved to the far corner of the partition:
 
 .. code-block:: text
 
    gray_skew: write_pointer  slow        4  372.2  175.2  197.0  FAIL
    gray_skew: 1 buses over the limits (600 ps delay, 120 ps skew)
 
-and the script exited with status 1.
-
-On the final partition (``make gray-skew-final``, extracted parasitics of
-``build/stream/final/final.spef``, run ``stream_signoff_03``) both buses
-pass with the tree built and routed:
-
-.. code-block:: text
-
-   gray_skew: parasitics from build/stream/final/final.spef
-   gray_skew: write_pointer  slow        4  201.7  178.4   23.3
-   gray_skew: write_pointer  fast        4   96.7   84.3   12.4
-   gray_skew: read_pointer   slow        4  209.9  174.7   35.3
-   gray_skew: read_pointer   fast        4  102.0   82.9   19.1
-   gray_skew: PASS
-
-The sign-off run holds each bound; only this script reports the skew.
+and the script exited with status 1. The sign-off run holds each bound;
+only this script reports the skew.
