@@ -11,7 +11,7 @@
 # the stages that build them: make handoff only reads the builds, and make
 # signoff builds both levels before it.
 
-.PHONY: handoff check-views
+.PHONY: handoff check-views check-views-clean
 
 HANDOFF_DIR     = build/handoff
 HANDOFF_THREADS ?= 4
@@ -143,15 +143,20 @@ define view_session
 	  > $(VIEW_CHECK_DIR)/logs/$(2).log 2>&1 || true
 endef
 
-check-views-sdc-%: $(HANDOFF_DIR)/views.txt
+# Results of an earlier check are removed first, so that a session that
+# stops early leaves no result to be read
+check-views-clean:
+	rm -f $(VIEW_CHECK_DIR)/*.txt $(VIEW_CHECK_DIR)/*.groups $(VIEW_CHECK_DIR)/*.rpt
+
+check-views-sdc-%: $(HANDOFF_DIR)/views.txt | check-views-clean
 	$(call view_session,VIEW_CHECK=sdc VIEW_LEVEL=$(word 1,$(subst -, ,$*)) VIEW_MODE=$(word 2,$(subst -, ,$*)) \
 	  VIEW_CORNER=$(word 3,$(subst -, ,$*)) VIEW_SDC=$(word 4,$(subst -, ,$*)),sdc_$*)
 
-check-views-files-%: $(HANDOFF_DIR)/views.txt
+check-views-files-%: $(HANDOFF_DIR)/views.txt | check-views-clean
 	$(call view_session,VIEW_CHECK=files VIEW_LEVEL=$*,files_$*)
 
 check-views-flat: $(HANDOFF_DIR)/views.txt $(BUILT_TOP)/final.v $(BUILT_TOP)/final.spef \
-                  $(BUILT_STREAM)/final.v $(BUILT_STREAM)/final.spef
+                  $(BUILT_STREAM)/final.v $(BUILT_STREAM)/final.spef | check-views-clean
 	$(call view_session,VIEW_CHECK=flat,port_flat)
 
 check-views-model: check-views-flat

@@ -69,3 +69,5 @@ top_signoff_06e,2026-12-20,top,signoff,12.0,0.0,12.2,0,0,1615.6,10715,PASS (sign
 own_clock_06,2026-12-20,hier,clock,,,,,,,,make clock-hierarchy on run 6: core_clk skew 77.6 ps and insertion 476.6 ps at SS (68.0 and 292.0 at FF); rx_clk 3.1 and 69.1 ps; PASS
 own_flat_06,2026-12-20,hier,flat,-50.9,-108.6,7.9,,,,,make flat-timing on run 6: func SS fails on 4 endpoints, each a scan_in port into a partition's scan input (worst scan_in[6] -50.9 ps); decoder paths pass; func FF hold +7.9 ps; shift passes (+171.4 ps)
 make_signoff_01,2026-12-21,both,signoff,,,,,,,,make signoff as a whole on the builds of commit 009a435: SIGNOFF PASS at both levels (27 and 30 checks with the record check); every own check passes but flat_timing (func SS -50.9 ps on 4 scan_in paths)
+own_gray_06,2026-12-21,stream,gray,,,,,,,,make gray-skew-final on run 6: partition alone 35.8 ps skew and 211.8 ps delay at SS; the four copies in the top identical at 31.1 and 210.5 ps; PASS
+handoff_06,2026-12-21,both,handoff,,,,,,,,make handoff and make check-views on the builds of commit 009a435: the top's model from both netlists with OCV put back; SDC pairs within 0.8 ps and port groups within 5.0 ps of flat timing; PASS

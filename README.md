@@ -40,7 +40,7 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
 | Slew, capacitance | Liberty's limits | none over, both levels | `stream_signoff_05`, `top_signoff_06e` |
 | core_clk skew across the hierarchy / insertion from the top pin | 100 ps / 600 ps | 77.6 ps / 476.6 ps at SS | `make clock-hierarchy` on run 6 |
 | rx_clk skew / insertion from the partition pin | 80 ps / 350 ps | 3.1 ps / 69.1 ps at SS | `make clock-hierarchy` on run 6 |
-| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 35.8 ps / 211.8 ps (SS, extracted) | `make gray-skew-final` |
+| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 35.8 ps / 211.8 ps (SS, extracted; the four copies in the top 31.1 / 210.5 ps) | `make gray-skew-final` |
 | SLVT share of cells | <= 35% | 10.6% (partition), 0.14% (top) | `make stream-slvt`, `make top-slvt` |
 | Starting utilization, partition / top logic | 52% / 54% | 51.2% / 53.8% | `make stream-check`, `make top-check` |
 | Static IR drop, partition / top | 1.0% / 1.5% | 0.23% / 1.46% (fed from the assumed bumps) | `stream_signoff_05`, `top_signoff_06e` |
@@ -58,8 +58,9 @@ Closed: the specification and interface (`doc/`), the reference model and
 its cases, the RTL of both levels at full size, the top-level testbench
 (bench, coverage, gate-level simulation and mutants pass), the constraints
 by mode, the flow of both levels from synthesis through an ECO stage on the
-routed database to GDS, the partition's hand-off views (LEF, Liberty at SS,
-TT and FF, netlist, SPEF), scan with its shift simulation at both levels,
+routed database to GDS, the hand-off views of both levels (GDS, LEF,
+Liberty at SS, TT and FF, netlists, SPEF and stand-alone SDC by mode) with
+their check (`runs/check_views.rst`), scan with its shift simulation at both levels,
 the full sign-off runs of both levels (SIGNOFF PASS), every own check but
 flat timing, and CI.
 
@@ -138,4 +139,5 @@ own check but flat timing (`runs/own_checks.rst`, Section 2).
 | `make stream-signoff` | full sign-off run of the partition |
 | `make signoff` | both levels from a clean checkout, sign-off runs and own checks |
 | `make flat-timing`, `make clock-hierarchy` | flat timing and clock trees across the hierarchy |
+| `make handoff`, `make check-views` | hand-off views of both levels from the final builds, and their check |
 | `make latency`, `make xcheck`, `make scan-stream`, `make scan-top` | own checks |
