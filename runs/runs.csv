@@ -72,3 +72,5 @@ make_signoff_01,2026-12-21,both,signoff,,,,,,,,make signoff as a whole on the bu
 top_cts_08,2026-12-21,top,cts,6.9,0.0,13.3,,,,,rerun of top_cts_07 on run 6's 4_repair.odb with the tree's own arrival query (commit a0822de): 5_cts.odb byte-identical; 10 delay buffers; skew 58.8 ps and insertion 459.1 ps at SS
 stream_eco_04,2026-12-21,stream,eco,1.1,0.0,7.9,,,,,rerun on the signed-off partition's routed database with eco_apply.tcl (commit 734dc9c): the same 3 swaps; 6_eco.odb byte-identical
 top_eco_07,2026-12-21,top,eco,12.6,0.0,12.2,,,,,rerun of top_eco_06 with eco_apply.tcl (commit 734dc9c): the same swap; 6_eco.odb byte-identical
+own_gray_06,2026-12-21,stream,gray,,,,,,,,make gray-skew-final on run 6: partition alone 35.8 ps skew and 211.8 ps delay at SS; the four copies in the top identical at 31.1 and 210.5 ps; PASS
+handoff_06,2026-12-21,both,handoff,,,,,,,,make handoff and make check-views on the builds of commit 009a435: the top's model from both netlists with OCV put back; SDC pairs within 0.8 ps and port groups within 5.0 ps of flat timing; PASS
