@@ -7,7 +7,7 @@
 # the others gave; a step's log is in build/own and its verdict a line of
 # build/own/summary.txt. The target fails when any step failed.
 
-.PHONY: signoff own-checks signoff-stream-release signoff-top-build signoff-top-release
+.PHONY: signoff own-checks signoff-stream-release signoff-top-build signoff-top-release signoff-handoff
 
 OWN_DIR = build/own
 
@@ -37,7 +37,7 @@ signoff:
 	$(call own_step,stream_signoff,$(SIGNOFF) run $(STREAM_SIGNOFF) --record -j $(FLOW_THREADS))
 	-$(SUB_MAKE) -j 2 signoff-stream-release signoff-top-build
 	$(call own_step,top_signoff,$(SIGNOFF) run $(TOP_SIGNOFF) --record -j $(FLOW_THREADS))
-	-$(SUB_MAKE) -j 2 signoff-top-release own-checks OWN_APPEND=1
+	-$(SUB_MAKE) -j 3 signoff-top-release signoff-handoff own-checks OWN_APPEND=1
 	date -u +%s > $(OWN_DIR)/end_time
 	@! grep -q '^FAIL' $(OWN_DIR)/summary.txt
 
@@ -46,6 +46,10 @@ signoff-stream-release:
 
 signoff-top-build:
 	$(call own_step,top_build,$(SUB_MAKE) top-gds)
+
+signoff-handoff:
+	$(call own_step,handoff,$(SUB_MAKE) handoff)
+	$(call own_step,check_views,$(SUB_MAKE) check-views)
 
 signoff-top-release:
 	$(call own_step,top_release,$(SIGNOFF) run $(TOP_SIGNOFF) --release -j $(RELEASE_THREADS) --out $(RELEASE_DIR)/bbrx_top)

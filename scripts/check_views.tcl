@@ -527,9 +527,8 @@ if {$check eq "flat"} {
   source scripts/flat_timing.tcl
 
   set references [dict create]
-  foreach key [array names ::clock_arrival::chosen] {
-    set clock [lindex [split $key ,] 0]
-    set arrival [get_property $::clock_arrival::chosen($key) arrival_max_rise]
+  dict for {clock pins} $::budget_references {
+    set arrival [get_property [get_pins [lindex $pins 0]] arrival_max_rise]
     if {$arrival eq "" || abs($arrival) > 1e6} {
       view_result port_flat FAIL "no arrival at the reference pin of $clock"
     }

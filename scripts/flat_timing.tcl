@@ -167,6 +167,20 @@ foreach partition $partitions {
   }
 }
 
+# The reference pins that at_mean_arrival chose for the port budgets, by
+# clock, as the resolved constraints name them
+set sdc_copy $stem.resolved.sdc
+write_sdc -no_timestamp $sdc_copy
+set channel [open $sdc_copy r]
+set ::budget_references [dict create]
+foreach line [split [read $channel] \n] {
+  if {[regexp {\-clock \[get_clocks \{?([^\]\}]+)\}?\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]
+      && !([dict exists $::budget_references $clock] && $pin in [dict get $::budget_references $clock])} {
+    dict lappend ::budget_references $clock $pin
+  }
+}
+close $channel
+
 # ==========================================================================
 # Parasitics: the top once, the partition once for each copy
 # ==========================================================================
@@ -293,18 +307,8 @@ if {$ideal_clock} {
 }
 puts $channel ""
 puts $channel "Port budget references"
-set sdc_copy $stem.resolved.sdc
-write_sdc -no_timestamp $sdc_copy
-set channel_sdc [open $sdc_copy r]
-set references {}
-foreach line [split [read $channel_sdc] \n] {
-  if {[regexp {\-clock \[get_clocks \{?([^\]\}]+)\}?\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-    dict set references $clock $pin 1
-  }
-}
-close $channel_sdc
-foreach clock [lsort [dict keys $references]] {
-  foreach pin [lsort [dict keys [dict get $references $clock]]] {
+dict for {clock pins} $::budget_references {
+  foreach pin $pins {
     puts $channel [format "  %-9s %s" $clock $pin]
   }
 }

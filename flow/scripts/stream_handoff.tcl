@@ -77,6 +77,12 @@ report_worst_slack -min -digits 1
 set view_lib $view_dir/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_lib
 
+# The model is written nominal, so the SDC's on-chip variation is put back
+# into its arcs; this unsets the derates for the rest of the session
+source flow/scripts/model_ocv.tcl
+file mkdir $build_dir/reports
+derate_timing_model $view_lib $corner 10 $build_dir/reports/8_handoff_${corner}_ocv.rpt
+
 # Each bounded pin gets its max_transition after its direction line
 set channel [open $view_lib r]
 set text [read $channel]
