@@ -95,7 +95,13 @@ report_tns -digits 1
 # runs/top_backend.rst), so these estimates run up to a quarter short on the
 # top's long nets.
 set slew_margin 30
-repair_design -slew_margin $slew_margin
+
+# No net of the top runs more than 120 um without a repeater. The estimates
+# read a 203 um net from a BUFx6f in the band north of the partitions at
+# under 70% of the slew limit, and extraction put it at 353 ps against 320
+# (run 8), beyond what a faster Vt on its driver mends.
+set max_wire_length 120
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 estimate_parasitics -global_routing
 set pin_buffer_prefix grt
 source flow/scripts/partition_pin_buffers.tcl
@@ -123,7 +129,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/6_grt_c
 # repaired nets left behind; hold is repaired again after its setup repair,
 # which took the partition's hold from 10 to 3.9 ps
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 estimate_parasitics -global_routing
 set pin_buffer_prefix grt_final
 source flow/scripts/partition_pin_buffers.tcl
