@@ -7,7 +7,8 @@
 # the others gave; a step's log is in build/own and its verdict a line of
 # build/own/summary.txt. The target fails when any step failed.
 
-.PHONY: signoff own-checks signoff-stream-release signoff-top-build signoff-top-release signoff-handoff
+.PHONY: signoff own-checks signoff-stream-release signoff-top-build signoff-top-release signoff-handoff \
+        signoff-top signoff-top-checks
 
 OWN_DIR = build/own
 
@@ -36,10 +37,22 @@ signoff:
 	$(call own_step,stream_build,$(SUB_MAKE) stream-gds stream-handoff)
 	$(call own_step,stream_signoff,$(SIGNOFF) run $(STREAM_SIGNOFF) --record -j $(FLOW_THREADS))
 	-$(SUB_MAKE) -j 2 signoff-stream-release signoff-top-build
-	$(call own_step,top_signoff,$(SIGNOFF) run $(TOP_SIGNOFF) --record -j $(FLOW_THREADS))
-	-$(SUB_MAKE) -j 3 signoff-top-release signoff-handoff own-checks OWN_APPEND=1
+	$(SUB_MAKE) signoff-top-checks
 	date -u +%s > $(OWN_DIR)/end_time
 	@! grep -q '^FAIL' $(OWN_DIR)/summary.txt
+
+# The top's part alone, on a partition that make signoff has built and
+# signed off, appending to the same summary
+signoff-top:
+	mkdir -p $(OWN_DIR)
+	$(SUB_MAKE) signoff-top-build
+	$(SUB_MAKE) signoff-top-checks
+	date -u +%s > $(OWN_DIR)/end_time
+	@! grep -q '^FAIL' $(OWN_DIR)/summary.txt
+
+signoff-top-checks:
+	$(call own_step,top_signoff,$(SIGNOFF) run $(TOP_SIGNOFF) --record -j $(FLOW_THREADS))
+	-$(SUB_MAKE) -j 3 signoff-top-release signoff-handoff own-checks OWN_APPEND=1
 
 signoff-stream-release:
 	$(call own_step,stream_release,$(SIGNOFF) run $(STREAM_SIGNOFF) --release -j $(RELEASE_THREADS) --out $(RELEASE_DIR)/bbrx_stream)
