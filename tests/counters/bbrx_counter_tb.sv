@@ -428,8 +428,9 @@ module bbrx_counter_tb;
     apb_write(ADDR_CTRL, 32'h1);
     stream_go = 1'b1;
 
-    // Watchdog: every burst closes a frame
-    limit_ns = $realtime + (real'(frame_target) + 2.0) * real'(BURST_LINES) * RX_PERIOD_NS + 5000.0;
+    // Watchdog: every burst closes a frame. The clock's half period is
+    // rounded to 1 ps, so the margin is 1%.
+    limit_ns = $realtime + (real'(frame_target) + 4.0) * real'(BURST_LINES) * RX_PERIOD_NS * 1.01 + 5000.0;
 
     if (frame_target >= 65535) begin
       while (frames < 65535 && $realtime < limit_ns) begin

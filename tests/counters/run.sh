@@ -21,7 +21,7 @@ files="${COUNTER_FILES:-$(python3 -c 'import json; print(" ".join(json.load(open
 
 mkdir -p "$out"
 if ! verilator --binary --timing -O3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-       -j 4 --top-module bbrx_counter_tb -Mdir "$out/obj" -CFLAGS -O2 \
+       -j 2 --top-module bbrx_counter_tb -Mdir "$out/obj" -CFLAGS -O2 \
        $files macros/fakeregfile_128x64.sv "$cell_model" tests/counters/bbrx_counter_tb.sv > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "COUNTER FAIL: build failed, see $out/build.log"
