@@ -18,6 +18,19 @@ name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
 # ==========================================================================
+# Partition bench
+# ==========================================================================
+
+# The top's bench sees the partition only through the top, which keeps one
+# codeword-fail flag per frame and stream and ignores words outside a frame.
+# This bench checks the word marks and the frame bounds at the partition's
+# own ports.
+[[extra_bench]]
+top      = "bbrx_stream_tb"
+files    = ["tests/stream/bbrx_stream_tb.sv"]
+plusargs = ["+test=packer"]
+
+# ==========================================================================
 # Modes
 # ==========================================================================
 
