@@ -10,6 +10,7 @@ THREADS ?= 8
 export TMPDIR := /tmp
 
 .PHONY: all cases cases-check model-check bench bench-top bench-stream latency xcheck scan-stream scan-top \
+        mutant-proofs counter-carry \
         ci ci-checks ci-function-stream ci-function-top ci-flow ci-own clean
 
 all: bench
@@ -58,6 +59,14 @@ scan-stream:
 
 scan-top:
 	bash tests/scan/run.sh top
+
+# Mutant survivors: equivalence runs, and the long run of the CRC_ERRORS
+# carry (about 70 minutes)
+mutant-proofs:
+	bash formal/run.sh
+
+counter-carry:
+	bash tests/counters/run.sh
 
 # --------------------------------------------------------------------------
 # Physical flow
