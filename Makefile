@@ -61,7 +61,7 @@ scan-top:
 	bash tests/scan/run.sh top
 
 # Mutant survivors: equivalence runs, and the long run of the CRC_ERRORS
-# carry (about 70 minutes)
+# carry (about an hour)
 mutant-proofs:
 	bash formal/run.sh
 

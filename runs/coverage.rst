@@ -281,7 +281,7 @@ again. This catch rests on a parity and is weak.
 
 Each new check was seen to fail on the mutant that it answers, with the
 bench built on the mutated design of the check and run alone through its
-``+signoff_mutant`` number, and in the final mutant runs (Section 7.4).
+``+signoff_mutant`` number, and in the final mutant runs (Section 7.3).
 The final runs reported, for example, ``frame 21 transfer 19: got ...
 tuser 11, expected ... tuser 01`` and ``CW_FAIL2 reads 0000000a, expected
 00000009`` for top mutant 21, ``PHASE while stream 3 holds its request with
@@ -292,92 +292,11 @@ expected it to decode, with ``frame 22 transfer 19: got ... tuser 11,
 expected ... tuser 01`` and ``CW_FAIL0 reads 00000009, expected
 00000008``.
 
-7.3 Survivors that no bench output can show
--------------------------------------------
+7.3 Figures of the second run
+-----------------------------
 
-The other eight survivors change nothing that the specification defines at
-the top's ports, or change it only after a count that no short run reaches.
-No proof was run for any of them except the exhaustive check named for top
-mutant 27. The reasoning for each is given below.
-
-Stream mutant 20 turns ``sig_error`` into a pulse: it is written as usual
-when ``check_done`` is set and is 0 in every other cycle, where it used to
-hold. ``sig_valid`` is registered from the same ``check_done``, so in every
-cycle with ``sig_valid`` = 1 both versions give the same ``sig_error``. The
-port is defined only with ``sig_valid`` (interface, Section 2), and the top
-reads it only as ``sig_valid & sig_error`` (``sig_fail`` of the register
-file) and through ``sig_take`` of the deskew lane, which also needs
-``sig_valid``. The partition's port changes between pulses, but the top's
-outputs cannot.
-
-Stream mutant 23 adds the fail mark of the held bytes to a word that starts
-with an empty hold (``fill`` = 0). ``hold_fail`` is cleared at ``frm_start``
-and is set only by a chunk of a failed codeword in the same frame, which has
-already marked its own word with ``dec_cw_fail``. The mutant therefore only
-adds ``dec_cw_fail`` to later words of a frame in which the same stream has
-already delivered a marked word. The top keeps one fail flag per frame and
-stream (``frame_cw_fail`` of the deskew lane) and turns it into the frame's
-frame-error bit, so no top output changes.
-
-Stream mutant 31 also writes group 45 into bank 0 while bank 1 is being
-filled. Bank 0 is then the bank under decode, but the decoder reads it only
-in the load cycle and while it runs, at most 12 layer cycles, since the
-iteration limit is forced to 12 when it is 0 or above 12. Group 45 of the
-next codeword comes at least 45 groups, and so 45 cycles, after the swap.
-Bank 0 is written again in full, groups 0 to 83 without an abort between
-them, before it is swapped in once more. The extra write is therefore never
-read.
-
-Stream mutant 91 lets the packer accept chunks outside a frame. The only
-chunks that come then are the padding chunks of a frame's last codeword,
-after its ``dec_eof`` word, because an abort mark waits until no codeword is
-pending or in a chunk walk. Those chunks can give words with ``dec_valid``
-and no mark, within eight cycles of ``dec_eof``. By then the deskew lane is
-back in its idle state, where it ignores ``dec_valid``, and the next
-signaling word is more than 2,000 symbols away. ``frm_start`` clears
-``fill``, ``hold_fail`` and ``word_number`` for the next frame. The
-partition's port shows the extra words, but the top's outputs cannot.
-
-Stream mutant 96 sets bit 7 of ``sig_group`` when the signaling field ends
-in a reset or a gap. ``sig_group`` reaches the outputs only through
-``held_group`` and the chip registers, which count only with
-``chip_valid``. ``held_chip`` is 0 in the cycle of that exit and while the
-state is not SIGNAL, and the next ``sync_take`` clears ``sig_group`` one
-cycle before the state returns to SIGNAL. No chip is taken with the changed
-value, so no output of the partition changes.
-
-Top mutant 13 keeps stream 1's ``phase_toggle`` through a core reset. The
-core reset clears ``phase_code`` in both versions, so the rx side either
-sees no toggle, or sees one with code 00, which it acknowledges without a
-request. The PHY pins therefore carry the same requests. ``sts_phase_busy``
-differs only until that acknowledgement has come back, about three rx_clk
-and four core_clk cycles (about 7 ns) after the reset acts, and
-``core_rst_n`` must be held for three apb_clk cycles (30 ns), during which
-PHASE cannot be read. With rx_clk1 stopped over the core reset the
-difference lasts until the clock returns, but then which version reads
-busy depends on the handshake's phase before the reset, and the
-specification defines the busy bit in neither case. No specified output
-separates the two, so no check was added.
-
-Top mutant 27 turns the compared ``DEGREE`` of one vote bit from 4 into 5.
-The other side of the comparison is ``2 * count``, which is even, and
-``2 * count > 4`` equals ``2 * count > 5`` for every value. An exhaustive
-check of the 16 values of the 4-bit count ran in Python and agreed. The
-mutant changes no output.
-
-Top mutant 101 lets the upper half of CRC_ERRORS count in every cycle while
-the lower half is full, instead of only with a CRC-error frame.
-``frame_low_full[2]`` is set only by the 65,535th CRC-error frame after a
-core reset. Bursts are at least 800 core cycles apart, so that takes over
-45 ms of simulated time. The bench simulates 5 to 11 us a second, so one
-such run would take over an hour, against 40 s for all twelve runs. This
-is the long counter that no short test reaches.
-
-7.4 Figures
------------
-
-The final bench was run at both levels with the commands below, one after
-the other on a shared machine. Each run holds the mutant and the coverage
+The bench of Section 7.2 was run at both levels with the commands below,
+one after the other on a shared machine. Each run holds the mutant and the coverage
 check together, so both are judged on the same build of the bench.
 
 .. code-block:: text
@@ -397,7 +316,7 @@ bbrx_top       26 of 30         28 of 30         18 of 20         19 of 20
 =============  ===============  ===============  ===============  ===============
 
 The survivors are now stream mutants 20, 23, 31, 91 and 96 and top mutants
-13, 27 and 101 (Section 7.3). Line and branch coverage did not move: 99.241%
+13, 27 and 101 (Section 7.4). Line and branch coverage did not move: 99.241%
 (523 of 527) and 98.851% (172 of 174) in the partition, 99.278% (1100 of
 1108) and 99.045% (415 of 419) at the top.
 
@@ -417,10 +336,281 @@ first version of the bench, with one new frame, was also run with
 20 in the partition, and 27 of 30 (mutant 11 lost, Section 7.2) and 19 of
 20 at the top.
 
+7.4 Survivors of the second run
+-------------------------------
+
+Each survivor of the second run was traced through the RTL to the ports of
+its level. Two of them break a behaviour that the specification defines at
+the partition's ports but not at the top's, and a new partition bench
+catches them (Section 7.5). Top mutant 101 needs 65,535 CRC-error frames
+and is caught by a long bench outside the sign-off runs (Section 7.6). The
+other five were run against the original module in an equivalence check
+(Section 7.7). The table below gives the outcome of each.
+
+=============  ========  ==================================================  ===================================
+Level          Mutant    Change                                              Answer
+=============  ========  ==================================================  ===================================
+bbrx_stream    20        ``sig_error`` no longer holds between checks        proved equal wherever the
+                                                                             interface defines ``sig_error``
+bbrx_stream    23        fail mark of the held bytes added to a word that    caught, partition bench
+                         starts with an empty hold
+bbrx_stream    31        group 45 of bank 0 also written while bank 1        proved equal as the decoder
+                         fills                                               reads the banks
+bbrx_stream    91        chunks accepted outside a frame                     caught, partition bench
+bbrx_stream    96        ``sig_group[7]`` set when the signaling field       proved equal at every port of
+                         ends in a reset or a gap                            frame sync
+bbrx_top       13        stream 1's ``phase_toggle`` kept through a core     proved equal while ``rx_clk1``
+                         reset                                               runs, differs when it stops
+bbrx_top       27        ``DEGREE`` of one vote bit 5 instead of 4           proved equal
+bbrx_top       101       upper half of CRC_ERRORS counts in every cycle      caught, long counter bench
+                         while the lower half is full
+=============  ========  ==================================================  ===================================
+
+7.5 Partition bench
+-------------------
+
+The top keeps one codeword-fail flag per frame and stream
+(``frame_cw_fail`` of the deskew lane) and ignores the partition's words
+while the lane is idle, so stream mutants 23 and 91 cannot change a top
+output. Both change the partition's ports as the specification defines them
+(Section 4.4): each word that holds a bit of a failed codeword carries
+``dec_cw_fail``, and the S-th word is the last of the frame.
+
+Mutant 23 marks a word when the hold is empty but still flagged, which
+happens after a failed codeword whose last chunk completes a word exactly.
+At rate 1/2 a codeword is 42 bytes, so the fourth codeword of a frame is the
+first to end on a word boundary. Mutant 91 accepts chunks after the frame's
+end mark, which the padding of a last codeword gives.
+
+The bench ``tests/stream/bbrx_stream_tb.sv`` drives the partition alone
+from the decoder vectors of ``tests/cases/decoder`` and is an extra bench of
+``signoff/bbrx_stream.toml`` (run ``test=packer``). It sends the two frames
+below on one stream (N = 1) and checks the data and ``dec_cw_fail`` of every
+word, ``dec_sof`` and ``dec_eof``, that no word leaves outside a frame, the
+signaling words and the count of decoded and failed codewords.
+
+=======  ======  ======  ====================================  ===================================
+Frame    Rate    Bytes   Codewords (decoder vectors)           Marked words
+=======  ======  ======  ====================================  ===================================
+0        1/2     176     0, 0, 0, 7, 0 (vector 7 fails)        15 to 20 of 0 to 21; word 21 holds
+                                                               only bits of the fifth codeword, whose
+                                                               other five chunks are padding
+1        3/4     32      1                                     none
+=======  ======  ======  ====================================  ===================================
+
+The bench passes on the original design in 0.07 s of run time. Built on the
+mutated netlist of the sign-off run (``mutants/mutated.v``) and run with
+``+signoff_mutant``, and again in the final mutant run (Section 7.8), it
+failed on mutant 23 with
+
+.. code-block:: text
+
+   1391.8 ns ERROR frame 0 word 21: got 3aa123ce833faca6 dec_cw_fail 1, expected 3aa123ce833faca6 dec_cw_fail 0
+
+and on mutant 91 with the line below. The mutant's stray words also repeat
+the end mark, because ``word_number`` stays at S.
+
+.. code-block:: text
+
+   1392.7 ns ERROR word outside a frame: dec_data 92fcafcb1640f611 dec_cw_fail 0 dec_eof 1, 1 frames closed
+
+Mutants 20, 31 and 96 pass the bench, as Section 7.7 predicts. An extra
+bench counts for the mutant check, but not at a release (``signoff help
+function``), so at a release mutants 23 and 91 stand as survivors again
+unless the top's bench can be given a check that sees them.
+
+7.6 Carry of CRC_ERRORS
+-----------------------
+
+Top mutant 101 lets the upper half of CRC_ERRORS count in every cycle while
+``frame_low_full[2]`` is set, which only the 65,535th CRC-error frame after
+a core reset does. The bench ``tests/counters/bbrx_counter_tb.sv`` (``make
+counter-carry``) repeats one burst on stream 0 with only that stream
+enabled: a 64-symbol analog training, the digital training, the signaling
+field and one clean rate-3/4 codeword (decoder vector 1), which carries a
+32-byte frame whose FCS does not match. Every burst gives one frame of four
+transfers with the CRC-error bit. The bench reads CRC_ERRORS after frame
+65,535, while the next burst is still in its training, and after frame
+65,536, and checks FRAMES_OK, FRAMES_DROPPED and FRAME_ERRORS at 0.
+
+A run covers 47 ms of simulated time and takes 61 to 68 minutes, so it is
+outside the sign-off's twelve runs of 40 s and outside CI. The other three
+rx_clk stop once their resets have acted, which halves its time, and the
+bench uses a behavioural clock gate (``tests/models``) in place of the
+kit's model, whose UDP latch Verilator evaluates at a third of the speed.
+The results are below.
+
+.. code-block:: text
+
+   47052226.7 ns CRC_ERRORS with its lower half full reads 0000ffff after 65535 frames
+   47052886.7 ns CRC_ERRORS reads 00010000 after 65536 frames
+   47052956.7 ns FRAMES_OK reads 00000000 after 65536 frames
+   47053026.7 ns FRAMES_DROPPED reads 00000000 after 65536 frames
+   47053096.7 ns FRAME_ERRORS reads 00000000 after 65536 frames
+   65536 frames, 0 errors
+   COUNTER PASS
+   - Verilator: $finish at 47ms; walltime 3633.923 s; speed 12.988 us/s
+
+Built on the mutated netlist and run with ``+signoff_mutant=101`` it
+failed with
+
+.. code-block:: text
+
+   47052226.7 ns ERROR CRC_ERRORS with its lower half full reads 005effff after 65535 frames, expected 0000ffff
+   47052886.7 ns ERROR CRC_ERRORS reads 033b0000 after 65536 frames, expected 00010000
+   COUNTER FAIL
+
+A first pair of runs stopped at frame 65,511 on the bench's own watchdog,
+which had been set from the nominal rx_clk period while the bench rounds
+each half period to 1 ps. The watchdog now allows 1% more. The sign-off's
+mutant check still lists mutant 101 as a survivor, since no run of 40 s
+reaches the carry.
+
+7.7 Equivalence runs
+--------------------
+
+``make mutant-proofs`` (``formal/run.sh``) writes a copy of each affected
+module with the survivor's change (``formal/mutants.sh``) and runs one SBY
+job per module (``formal/*.sby``). Each job's miter drives the original
+module and the copy from the same inputs, both from a start of zeros, and
+asserts that their ports agree. In most runs ABC's signal correspondence
+(``scorr``) first merges the registers that both copies share, and PDR
+proves what is left; the others are named below. Each job also runs a
+control: a mutant of the same module that the bench catches, for which the
+same miter must give a counterexample. The clock gates are the behavioural
+model of ``tests/models``, and every clock is a signal that the solver
+drives in its own steps (``multiclock on``).
+
+The claim of each run is given below.
+
+- Stream mutant 20 (``frame_sync.sby``, task ``stream_20``): every port of
+  frame sync agrees, with ``sig_error`` compared only in cycles with
+  ``sig_valid``, which is where the interface (Section 2) defines it. The
+  port itself differs between pulses.
+- Stream mutant 96 (task ``stream_96``): every port of frame sync agrees.
+  The correlator is replaced by outputs that the solver picks freely and
+  both copies share (``formal/correlator_stub.sv``), which covers every
+  sequence the real correlator gives. The proof is by induction with
+  helper assertions: every register of both copies agrees but bit 7 of
+  ``sig_group`` and ``held_group`` and ``chip_final``, and these differ only
+  outside SIGNAL, without ``held_chip`` and without ``chip_valid``. PDR
+  alone ran 30 minutes on the full model without a result.
+- Stream mutant 31 (``assembler.sby``): the assembler's ``cw_ready`` agrees,
+  and its ``cw_bits`` agree in every cycle in which the decoder reads them
+  (its load cycle and while it runs). The decoder's success flag is cut
+  free, so every stop from the first layer cycle to the iteration limit is
+  covered. With ``scan_en`` at 0, as in mission mode, the decoder reads
+  ``cw_bits`` in no other cycle, and it shares every other input, so the
+  partition's ports then agree. That last step is argued from the RTL and
+  not run.
+- Top mutant 27 (``decoder.sby``): every port of the decoder agrees. Its
+  control is found by bounded model checking over 24 steps, because PDR on
+  the two decoders ran 28 minutes without a result.
+- Top mutant 13 (``phase.sby``): the ports of the core side and the rx side
+  of the phase handshake agree (``bbrx_stream_ctrl`` and
+  ``bbrx_phy_capture``). core_clk has a period of 6 steps and rx_clk of 4
+  to 10 steps, which holds the nominal ratio (8 steps) with any offset, and
+  ``core_rst_n`` is held low for at least 34 core_clk cycles, the
+  interface's three apb_clk cycles. Task ``top_13_stopped`` lets rx_clk
+  stop and gives a counterexample: a request is on the pins, rx_clk stops,
+  a core reset comes and goes, and the original then shows
+  ``sts_phase_busy`` until rx_clk returns while the mutant shows 0.
+
+The summary of the last run of ``make mutant-proofs`` is below
+(``build/formal/summary.txt``). It took 17 minutes on one thread.
+
+.. code-block:: text
+
+   frame_sync   stream_20        PASS  expected PASS     15 s  ok
+   frame_sync   stream_96        PASS  expected PASS      3 s  ok
+   frame_sync   control_22       FAIL  expected FAIL     16 s  ok
+   frame_sync   control_103      FAIL  expected FAIL      2 s  ok
+   assembler    stream_31        PASS  expected PASS     25 s  ok
+   assembler    control_111      FAIL  expected FAIL     70 s  ok
+   decoder      top_27           PASS  expected PASS    132 s  ok
+   decoder      control_26       FAIL  expected FAIL    120 s  ok
+   phase        top_13           PASS  expected PASS    468 s  ok
+   phase        top_13_stopped   FAIL  expected FAIL     50 s  ok
+   phase        control_100      FAIL  expected FAIL      3 s  ok
+   PROOFS PASS
+
+The lines below are from the logs of the runs, the first four from ABC's
+log of the engine.
+
+.. code-block:: text
+
+   assembler_stream_31:   Proved output 0 in frame 0 (trivial).
+   assembler_stream_31:   Proved output 1 in frame 2 (converged).
+   decoder_top_27:        Proved output 0 in frame 0 (trivial).
+   phase_top_13:          Proved output 0 in frame 2 (converged).  Time = 466.75 sec
+   frame_sync_stream_96:  summary: successful proof by k-induction.
+   frame_sync_control_22: summary:   failed assertion frame_sync_miter._witness_.check_3637 at frame_sync_miter.sv:97.5-97.45 step 1
+   decoder_control_26:    summary:   failed assertion decoder_miter._witness_.check_95611 at decoder_miter.sv:40.5-40.95 step 3
+   phase_top_13_stopped:  summary:   failed assertion phase_miter._witness_.check_assert_phase_miter_v_201_271 at phase_miter.v:201.5-204.79 step 441
+
+A run that gives any other verdict than the one listed, or none within its
+time-out (``FORMAL_TIMEOUT``, one hour), fails ``make mutant-proofs``. With
+the time-out set to 5 s the first run gave ``frame_sync stream_20 NONE
+expected PASS 5 s WRONG`` and ``PROOFS FAIL``.
+
+The specification holds ``sts_phase_busy`` at 1 from a request until its
+acknowledgement returns, and lets a core reset lose a request in flight
+(interface, Section 4). It gives no value for the busy bit after a core
+reset while rx_clk is stopped, so no bench check of top mutant 13 follows
+from it, and the mutant stays a survivor. The original's busy bit there
+comes from the reset's own return of the toggle, which the rx side must
+acknowledge.
+
+7.8 Figures of the final run
+----------------------------
+
+The mutant check was run at both levels with the commands below, one after
+the other with -j 2 while the two counter runs of Section 7.6 used two more
+threads.
+
+.. code-block:: text
+
+   signoff run signoff/bbrx_stream.toml --only lock,design,bench,mutants -j 2 --out build/mut_stream
+   signoff run signoff/bbrx_top.toml    --only lock,design,bench,mutants -j 2 --out build/mut_top
+
+Both gave SIGNOFF PARTIAL with every group that ran passed. The lock check
+had nothing to compare in the working copy and reported N/A. The table
+below gives the mutant counts against the second run, each from
+``report.json`` of its run folder.
+
+=============  ===============  ===============  ===============  ===============
+Level          All, before      All, after       Control, before  Control, after
+=============  ===============  ===============  ===============  ===============
+bbrx_stream    27 of 30         28 of 30         18 of 20         19 of 20
+bbrx_top       28 of 30         28 of 30         19 of 20         19 of 20
+=============  ===============  ===============  ===============  ===============
+
+In the partition the mutant check reports 90.0% of both draws caught by the
+top's bench alone (27 of 30 and 18 of 20), which is the figure that binds at
+a release. The survivors are stream mutants 20, 31 and 96 and top mutants
+13, 27 and 101, each answered in Section 7.6 or 7.7. The sign-off command's
+own proofs replaced 7 and 2 mutants of the partition's two draws and 1 and
+2 of the top's as equivalent, as in the second run.
+
+The table below gives the group times.
+
+=============  =======  ========  ===============
+Level          Bench    Mutants   rtl_simulation_s
+=============  =======  ========  ===============
+bbrx_stream    269 s    825 s     16.1 s
+bbrx_top       370 s    1856 s    20.0 s
+=============  =======  ========  ===============
+
 8. Not checked
 ==============
 
-The gate-level runs (``gatesim``) were not run on the new stimulus. The
-reasoning of Section 7.3 was not proved by a tool, apart from the
-exhaustive check for top mutant 27. The CI targets, which run both levels
-side by side with -j 4, were not timed again with the new frames.
+The gate-level runs (``gatesim``) were not run on the new stimulus or on the
+partition bench. The equivalence runs start both copies from zeros, as the
+sign-off command's own proofs do, and rest on the behavioural clock gate.
+The run for stream mutant 31 proves the assembler's side, and the step
+through the decoder is argued. The run for stream mutant 96 replaces the
+correlator, and the run for top mutant 13 models the two clocks in fixed
+steps. The counter bench and the equivalence runs are not part of CI. Coverage
+was not run again with the partition bench, which can only add to the
+partition's figures of Section 5. The CI targets, which run both levels
+side by side with -j 4, were not timed again with the partition bench.

@@ -46,7 +46,7 @@ Figures that rest on the SRAM's typical-only Liberty are estimates.
 | Static IR drop, partition / top | 1.0% / 1.5% | 0.23% / 1.46% (fed from the assumed bumps) | `stream_signoff_05`, `top_signoff_06e` |
 | DRC, LVS, routing | clean | clean at both levels (0 judged DRC markers, no open or short) | `stream_signoff_05`, `top_signoff_06e` |
 | Coverage, lines and branches | >= 90% | 99.2% / 98.9% (partition), 99.3% / 99.0% (top) | `runs/coverage.rst` |
-| Mutants caught, all / control | 85% / 70% | 90% / 90% (partition), 93.3% / 95% (top) | `stream_signoff_05`, `top_signoff_06e` |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition; 90% / 90% by the top's bench alone), 93.3% / 95% (top) | `runs/coverage.rst`, Section 7.8 |
 
 Outlines: partition 67.392 x 96.768 um (6,521.4 um2); top die 311.040 x
 155.520 um (48,373 um2), partitions at a 77.760 um pitch with 10.368 um
@@ -87,8 +87,8 @@ report, a review or a failing test, written in its commit message.
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it counts as signed off. It also uses
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and
-OpenSTA, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout
-and Python 3 with NumPy.
+OpenSTA, Yosys with `read_slang`, SymbiYosys with Yices 2, Verilator 5,
+Icarus Verilog 13, KLayout and Python 3 with NumPy.
 
 ## Test command
 
@@ -117,7 +117,8 @@ own check but flat timing (`runs/own_checks.rst`, Section 2).
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioural model of the SRAM macro |
-| `tb/`, `tests/` | top-level testbench; latency, reset and scan benches; `tests/cases/` holds the model's vectors |
+| `tb/`, `tests/` | top-level testbench; partition, latency, reset, scan and counter benches; `tests/cases/` holds the model's vectors |
+| `formal/` | equivalence runs of the mutants that no bench can catch |
 | `model/` | Python reference model and case generator |
 | `constraints/` | SDC by level and mode (`func`, `shift`, and the flow's own) |
 | `flow/` | synthesis settings and the project's Tcl stages; `flow/*.mk` hold the make targets |
@@ -139,3 +140,4 @@ own check but flat timing (`runs/own_checks.rst`, Section 2).
 | `make signoff` | both levels from a clean checkout, sign-off runs and own checks |
 | `make flat-timing`, `make clock-hierarchy` | flat timing and clock trees across the hierarchy |
 | `make latency`, `make xcheck`, `make scan-stream`, `make scan-top` | own checks |
+| `make mutant-proofs`, `make counter-carry` | equivalence runs of mutant survivors; the hour-long run of the CRC_ERRORS carry |
