@@ -130,13 +130,31 @@ $writer eval {
   }
 }
 
-# Only the sign-off command's helpers may be sourced; they are replaced
-proc writer_source {file} {
-  if {[file normalize $file] ne "/opt/signoff/sdc.tcl"} {
-    error "handoff_sdc: the mode SDC sources $file"
+# The sign-off command's helpers are replaced. A constraints file of the
+# project that the mode SDC sources is written in as it stands, and each
+# procedure that it defines is written out as a call where the mode SDC
+# calls it, so that the output reads no other file. Its object queries are
+# then made by the tool that reads the output.
+proc writer_source {writer mode_sdc file} {
+  if {[file normalize $file] eq "/opt/signoff/sdc.tcl"} {
+    return
+  }
+  set found [file join [file dirname $mode_sdc] [file tail $file]]
+  if {[file dirname [file normalize $found]] ne [file normalize [file dirname $mode_sdc]] || ![file readable $found]} {
+    error "handoff_sdc: the mode SDC sources $file, which is not a constraints file beside it"
+  }
+  set channel [open $found r]
+  set body [read $channel]
+  close $channel
+  $writer eval [list lappend ::emitted "# Written in from $found"]
+  foreach line [split [string trimright $body \n] \n] {
+    $writer eval [list lappend ::emitted $line]
+  }
+  foreach {match name} [regexp -all -line -inline {^proc (\S+)} $body] {
+    $writer eval [list proc $name args "lappend ::emitted \[join \[list $name {*}\$args\] { }\]"]
   }
 }
-$writer alias source writer_source
+$writer alias source writer_source $writer $mode_sdc
 proc writer_at_mean_arrival {resolved clock} {
   if {![dict exists $resolved $clock]} {
     error "handoff_sdc: at_mean_arrival of an unknown clock $clock"
