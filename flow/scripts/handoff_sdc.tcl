@@ -82,6 +82,18 @@ $writer eval {
     if {[string index $value 0] eq $::mark} {
       return [string range $value 1 end]
     }
+    if {[string first $::mark $value] >= 0 && [string is list $value]} {
+      set parts [lmap element $value {
+        if {[string index $element 0] ne $::mark} {
+          error "an object query is part of a longer word: [string map [list $::mark {}] $value]"
+        }
+        string range $element 1 end
+      }]
+      if {[llength $parts] == 1} {
+        return [lindex $parts 0]
+      }
+      return "\[concat [join $parts { }]\]"
+    }
     if {[string first $::mark $value] >= 0} {
       error "an object query is part of a longer word: [string map [list $::mark {}] $value]"
     }
@@ -110,7 +122,7 @@ $writer eval {
         lappend words [list $patterns]
       }
     }
-    return "$::mark\[[join $words { }]\]"
+    return [list "$::mark\[[join $words { }]\]"]
   }
 
   proc emit {command args} {
@@ -131,10 +143,9 @@ $writer eval {
 }
 
 # The sign-off command's helpers are replaced. A constraints file of the
-# project that the mode SDC sources is written in as it stands, and each
-# procedure that it defines is written out as a call where the mode SDC
-# calls it, so that the output reads no other file. Its object queries are
-# then made by the tool that reads the output.
+# project that the mode SDC sources is run in the writer too: its comments
+# are written out, those inside a procedure where the procedure runs, so
+# that each exception keeps its reason and the output reads no other file.
 proc writer_source {writer mode_sdc file} {
   if {[file normalize $file] eq "/opt/signoff/sdc.tcl"} {
     return
@@ -144,15 +155,22 @@ proc writer_source {writer mode_sdc file} {
     error "handoff_sdc: the mode SDC sources $file, which is not a constraints file beside it"
   }
   set channel [open $found r]
-  set body [read $channel]
+  set lines [split [read $channel] \n]
   close $channel
-  $writer eval [list lappend ::emitted "# Written in from $found"]
-  foreach line [split [string trimright $body \n] \n] {
-    $writer eval [list lappend ::emitted $line]
+  set script {}
+  set depth 0
+  foreach line $lines {
+    if {[regexp {^\s*#(.*)$} $line -> comment]} {
+      if {[regexp {^\s*=+$} $comment] || $depth == 0} {
+        continue
+      }
+      append script "lappend ::emitted [list "#$comment"]\n"
+      continue
+    }
+    append script $line \n
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
   }
-  foreach {match name} [regexp -all -line -inline {^proc (\S+)} $body] {
-    $writer eval [list proc $name args "lappend ::emitted \[join \[list $name {*}\$args\] { }\]"]
-  }
+  $writer eval $script
 }
 $writer alias source writer_source $writer $mode_sdc
 proc writer_at_mean_arrival {resolved clock} {
