@@ -249,4 +249,7 @@ below.
      - Own checks ``flat_timing`` and ``view_timing`` in ``make signoff``:
        flat timing at SS and FF in both modes, the views' slew bounds, and
        the top timed through the views against flat timing by pin group
-       (``runs/top_backend.rst`` Section 11).
+       (``runs/top_backend.rst`` Section 11). In the clean run flat timing
+       passes in every mode and corner, every data input is within its
+       bound, and the views' agreement by pin group stays open
+       (``runs/clean_run.rst``, ``signoff/pending``).

@@ -18,8 +18,8 @@ Signals are routed on M2 to M7, and M8 and M9 carry the block's power
 mesh, which the chip feeds from bumps above it (Section 7).
 
 Every figure below names the run that made it. The layouts are the builds
-of commit 009a435: partition run ``stream_signoff_05`` and top run 6 after
-its ECO (``top_signoff_06e``), both signed off. Figures that rest on the
+of the clean run (``runs/clean_run.rst``): partition ``stream_signoff_06``
+and top run 9 (``top_signoff_09``). Figures that rest on the
 SRAM's typical-only Liberty are estimates (Section 9).
 
 2. Pins
@@ -54,24 +54,25 @@ The rx clocks are recovered by the PHY and may be up to 300 ppm off their
 nominal frequency. In scan shift every clock runs at the 10 ns test period.
 
 The table below gives the skew and insertion delay measured by ``make
-clock-hierarchy`` on run 6 (both levels' final netlists and SPEF, mission
-mode). core_clk counts from the top's ``core_clk`` pin over every register
+clock-hierarchy`` in the clean run (both levels' final netlists and SPEF,
+mission mode). core_clk counts from the top's ``core_clk`` pin over every register
 and SRAM clock pin of the hierarchy. Each rx_clkN counts from its
-partition's ``rx_clk`` pin, which the top reaches 32.7 to 33.4 ps after
+partition's ``rx_clk`` pin, which the top reaches 32.9 to 33.5 ps after
 the ``rx_clkN`` pin at SS.
 
 =================================  ============  ============  ============
 Figure                             SS            FF            Limit
 =================================  ============  ============  ============
-core_clk skew (ps)                 77.6          68.0          100
-core_clk insertion (ps)            476.6         292.0         600
-rx_clkN skew (ps)                  3.1           3.2           80
-rx_clkN insertion (ps)             69.1          42.3          350
+core_clk skew (ps)                 74.7          66.0          100
+core_clk insertion (ps)            477.0         290.1         600
+rx_clkN skew (ps)                  2.5           2.5           80
+rx_clkN insertion (ps)             67.9          41.3          350
 =================================  ============  ============  ============
 
 apb_clk has no limit of its own and is not measured by that report. The
 top's timing model (``make handoff``) gives its clock tree paths as 210.6
-to 241.2 ps at SS and 127.7 to 142.1 ps at FF, nominal and from the pin.
+to 241.2 ps at SS and 127.7 to 142.1 ps at FF, nominal and from the pin
+(run 6's model).
 
 4. Resets
 =========
@@ -177,20 +178,21 @@ sustained workload, as the sign-off runs recorded it (``runs/signoff.csv``).
 =====================================  ============  =====================
 Level                                  Power         Run
 =====================================  ============  =====================
-``bbrx_stream``, one partition         5.68 mW       ``stream_signoff_05``
-``bbrx_top``, whole block              86.36 mW      ``top_signoff_06e``
+``bbrx_stream``, one partition         5.76 mW       ``stream_signoff_06``
+``bbrx_top``, whole block              86.64 mW      ``top_signoff_09``
 =====================================  ============  =====================
 
-The top's figure holds 81.7 mW in its macros. In that run each partition
-instance was loaded with the partition's own figure, and each SRAM with its
-Liberty's 2.83 mW plus the 3.5 mW that the specification states for it
-(6.33 mW in all).
+The top's figure holds 82.0 mW in its macros, the four partitions and the
+six SRAMs. The sign-off run loads each partition instance with the power
+of the partition's own run, and each SRAM with its Liberty's figure under
+the workload plus the 3.5 mW that the specification states for it
+(``power.macro_mw`` of the locked limits).
 
 The static IR-drop limit of 2.5% per rail is shared between the levels,
 since their drops add: 1.0% inside a partition and 1.5% at the top, as
 locked in ``signoff/bbrx_stream.limits.toml`` and
-``signoff/bbrx_top.limits.toml``. The partition read 0.23%
-(``stream_signoff_05``) and the top 1.46%, 10.2 mV (``top_signoff_06e``).
+``signoff/bbrx_top.limits.toml``. The partition read 0.21%
+(``stream_signoff_06``) and the top 1.46%, 10.2 mV (``top_signoff_09``).
 
 The top's figure assumes the bump grid below, which the package must
 provide, or the drop must be measured again with its real bumps
@@ -272,7 +274,8 @@ levels' netlists; and the structure of the views (a LEF pin for every
 port on the level's layers, obstructions, an arc from every port but the
 clocks and the 24 APB inputs that the register file does not read, arcs
 on all six clocks, and SDC text without the helpers). Its results on the
-builds of commit 009a435 are in ``runs/check_views.rst``.
+builds of commit 009a435 and of the clean run are in ``runs/check_views.rst``
+and ``runs/clean_run.rst``.
 
 9. Estimates and limits of the views
 ====================================

@@ -603,6 +603,19 @@ bbrx_stream    269 s    825 s     16.1 s
 bbrx_top       370 s    1856 s    20.0 s
 =============  =======  ========  ===============
 
+7.9 The clean run
+-----------------
+
+The elastic buffer fix (commit 7777a2f) removed lines ahead of some
+mutant sites, so the sign-off command's draw numbers the partition's
+mutants 20 and 23 of the sections above as 19 and 22; the changes they
+make are the same. In the clean run's partition sign-off
+(``stream_signoff_06``, ``runs/clean_run.rst``) the partition caught 28 of
+30 and 19 of 20 (93.3% and 95%), with survivors 19, 31 and 96, and the top
+caught 28 of 30 and 19 of 20, with survivors 13, 27 and 101. The clock-stop
+run ``reset_core`` passes there at both levels, and so do coverage and the
+gate-level runs.
+
 8. Clock stops and the search restart
 =====================================
 

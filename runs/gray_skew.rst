@@ -17,7 +17,31 @@ capture setup included, as the ``set_max_delay -ignore_clock_latency``
 check does. The script fails when a bus exceeds the specification's
 600 ps delay or 120 ps skew.
 
-1. Final databases, builds of commit 009a435, top run 6
+1. Final databases of the clean run, partition 06 and top run 9
+================================================================
+
+``make gray-skew-final`` ran as the own check ``gray_skew`` of the clean
+run (``runs/clean_run.rst``) on the partition of commit eb956c4 and the top
+of run 9, and passed. The four copies in the top gave the same figures to
+0.1 ps, so one row covers all four, for the reason given in Section 2.
+
+==========================  ======  ============  ============  ============
+Bus, copy                   Corner  Longest (ps)  Shortest      Skew (ps)
+                                                  (ps)
+==========================  ======  ============  ============  ============
+write_pointer, alone        SS      216.1         178.3         37.8
+write_pointer, alone        FF      103.6         84.1          19.4
+read_pointer, alone         SS      213.5         175.9         37.6
+read_pointer, alone         FF      103.4         83.4          20.0
+write_pointer, each copy    SS      216.4         182.2         34.2
+write_pointer, each copy    FF      102.5         85.9          16.6
+read_pointer, each copy     SS      212.6         179.3         33.3
+read_pointer, each copy     FF      101.9         84.6          17.2
+==========================  ======  ============  ============  ============
+
+Every bus is within the specification's 120 ps of skew and 600 ps of delay.
+
+2. Final databases, builds of commit 009a435, top run 6
 =======================================================
 
 ``make gray-skew-final`` times the final partition alone in one OpenROAD
@@ -57,7 +81,7 @@ The figure that covers all four copies is therefore the worse of the two
 sessions: 35.8 ps of skew and 211.8 ps of delay at SS (read pointer),
 against the limits of 120 ps and 600 ps.
 
-2. Earlier runs
+3. Earlier runs
 ===============
 
 On the placed partition (``make gray-skew``, placement parasitics) both

@@ -109,3 +109,11 @@ The four failing endpoints of flat timing are scan inputs of the
 partitions fed from ``scan_in`` ports (``runs/top_backend.rst``,
 Section 9); the row stands in ``signoff/pending``.
 
+
+3. The clean run
+================
+
+The own checks of the clean run, on the partition of commit eb956c4 and
+top run 9, are listed in ``runs/clean_run.rst``, Section 4. Every check
+passed but ``view_timing``, which was added with this run; flat timing
+passed in both modes at SS and FF (func SS +1.9 ps).

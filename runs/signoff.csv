@@ -1,29 +1,29 @@
 name,figure,value
 bbrx_stream,bench_throughput_mbps,20745
-bbrx_stream,cell_area_um2,3788.38
+bbrx_stream,cell_area_um2,3802.23
 bbrx_stream,core_area_um2,6164.42
 bbrx_stream,die_area_um2,6521.39
 bbrx_stream,excepted_endpoints,104
-bbrx_stream,exceptions,26
-bbrx_stream,hold_slack_ns,0.007905
+bbrx_stream,exceptions,30
+bbrx_stream,hold_slack_ns,0.00642
 bbrx_stream,max_delays_ns,2.625
 bbrx_stream,period_ns,0.868
-bbrx_stream,power_mw,5.68001
-bbrx_stream,setup_slack_ns,0.001107
-bbrx_stream,synth_cells,22968
-bbrx_stream,timed_endpoints,13116
-bbrx_stream,wire_length_um,217243
+bbrx_stream,power_mw,5.75767
+bbrx_stream,setup_slack_ns,0.00192
+bbrx_stream,synth_cells,22887
+bbrx_stream,timed_endpoints,13100
+bbrx_stream,wire_length_um,219197
 bbrx_top,bench_throughput_mbps,20745
-bbrx_top,cell_area_um2,1615.64
+bbrx_top,cell_area_um2,1635.5
 bbrx_top,core_area_um2,47369.8
 bbrx_top,die_area_um2,48372.9
 bbrx_top,excepted_endpoints,536
 bbrx_top,exceptions,22
-bbrx_top,hold_slack_ns,0.012186
+bbrx_top,hold_slack_ns,0.010611
 bbrx_top,max_delays_ns,11.468
 bbrx_top,period_ns,0.868
-bbrx_top,power_mw,86.3599
-bbrx_top,setup_slack_ns,0.012019
+bbrx_top,power_mw,86.6373
+bbrx_top,setup_slack_ns,0.008782
 bbrx_top,synth_cells,9392
 bbrx_top,timed_endpoints,9442
-bbrx_top,wire_length_um,132427
+bbrx_top,wire_length_um,137910

@@ -695,26 +695,52 @@ top with the new views fails ``view_timing`` on its 123 pins.
 ---------------------------------------------------
 
 ``view_timing.tcl`` compares, for every pin group of every copy, the worst
-slack of the top timed through the views with that of flat timing. On the
-input groups the two now agree within 6 ps at SS. Other groups still lie
-further apart than the 17.4 ps (2% of the core period) that the check
-allows, so the check fails on run 7:
+slack of the top timed through the views with that of flat timing, and
+allows 17.4 ps (2% of the core period). On run 7, with views written
+nominal, the input groups agreed within 6 ps at SS, but at FF the views
+were 20 to 31 ps optimistic on ``dec_*``, ``sts_*``, ``sig_*``,
+``phy_sample`` and two scan inputs: write_timing_model sets the SDC's 5%
+derate aside, and a derate set on the view's cell at the top changed none
+of these figures, so the partition's internal paths carried no on-chip
+variation at all. The views now get it back (``model_ocv.tcl``, sourced by
+``stream_handoff.tcl``): each check arc moves by its path's derated less
+nominal margin, and each clock-to-output table goes to the derated arrival
+at the 10 fF port load.
 
-- Outputs at SS (``dec_*``, ``sig_*``, ``sts_*``, ``scan_out``): the views
-  are 15 to 76 ps pessimistic. The model's clock-to-output arcs combine
-  the latest clock and the longest path over all registers of a pin.
-- Outputs and inputs at FF: the views are 20 to 31 ps optimistic on
-  ``dec_*``, ``sts_*``, ``sig_*``, ``phy_sample`` and two scan inputs. The
-  views carry no on-chip variation. write_timing_model ignores the
-  partition's 5% derate, and a derate set on the view's cell at the top
-  changed none of these figures, so the top's 5% never reaches the
-  partition's internal paths.
-- ``phy_sample`` at SS: 33 ps pessimistic, since the arcs are written at
-  50 ps and the top delivers about 23 ps from its port buffers.
-- ``phy_phase_req``: 18 ps optimistic. ``core_rst_n`` and ``rx_rst_n``:
-  47 and 243 ps optimistic. In the partition the resets are bounded by a
-  600 ps maximum delay that ignores clock latency, while flat timing times
-  them from the top's reset synchronizers against the core period.
+The table below gives the groups that still lie apart in the clean run's
+top (run 9, ``runs/clean_run.rst``), for partition 0; the reports
+(``build/hier/reports/view_timing_*.rpt``) list every copy. A negative
+difference means the views are pessimistic, and "within" that the group
+lies inside the bound.
 
-Flat timing passes at SS and FF in both modes and is the figure that
-stands for these paths. The agreement stays open in ``signoff/pending``.
+==================  =====  ==============  ==============  ==============
+Group               Mode   SS setup (ps)   FF hold (ps)    Views are
+==================  =====  ==============  ==============  ==============
+``dec_*``           func   -35.8           within          pessimistic
+``sig_*``           func   -42.1           within          pessimistic
+``sig_*``           shift  -42.1           +41.3           optimistic at FF
+``sts_*``           func   -27.4           within          pessimistic
+``cfg_*``           func   -18.9           within          pessimistic
+``scan_in``         func   -22.7           within          pessimistic
+``phy_sample``      func   -47.0           within          pessimistic
+``phy_phase_req``   func   +24.5           -19.8           optimistic at SS
+``rx_rst_n``        func   +42.2           untimed         optimistic
+``core_rst_n``      func   +248.7          untimed         optimistic
+==================  =====  ==============  ==============  ==============
+
+The input groups are now 19 to 47 ps pessimistic at SS, since their arcs
+are written at the 50 ps bound and with the derate, while the top delivers
+about 23 ps to ``phy_sample`` and less than the bound elsewhere. The
+outputs' clock-to-output arcs combine the latest clock and the longest
+path over all registers of a pin. ``phy_phase_req`` leaves the partition
+from a register clocked by ``rx_clk``, whose arc the top reads against its
+own port budget. The resets are bounded in the partition by a 600 ps
+maximum delay that ignores clock latency, while flat timing times them from
+the top's reset synchronizers against the core period. In shift mode the
+views were written from the flow's constraints, with the scan enable free,
+so ``sig_*`` hold in shift reads a path that shift mode does not have.
+
+Every optimistic group keeps at least 55 ps of slack in flat timing, which
+passes at SS and FF in both modes (+1.9, +6.4, +139.7 and +6.4 ps) and is
+the figure that stands for these paths. The agreement stays open in
+``signoff/pending``.

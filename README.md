@@ -9,80 +9,136 @@ register file. It is built in ASAP7 at a 1.152 GHz core clock as a top
 (`bbrx_top`) with four copies of one hardened stream partition
 (`bbrx_stream`) and six 128 x 64 SRAMs.
 
-![Top after detailed route (run 6): four partitions on the south edge, SRAMs and the top logic in the north band, cells coloured by unit](runs/top_route_06.png)
+![Top after detailed route and ECO (run 9): four partitions on the south edge, SRAMs and the top logic in the north band, cells coloured by unit](runs/top_route_09.png)
 
-Both levels pass the sign-off command: `signoff run signoff/bbrx_stream.toml`
-and `signoff run signoff/bbrx_top.toml` each end in **SIGNOFF PASS**
-(runs `stream_signoff_05` and `top_signoff_06e`, figures recorded in
-`runs/signoff.csv`). One of the project's own checks, flat timing across the
-hierarchy, still fails in mission mode on four scan-input paths (below). The
-table gives the specification's targets against the latest measured
-figures; each figure names the run that made it (`runs/runs.csv` and the
-records beside it). The RTL of every figure is that of commit d619db0 (RTL
-freeze, below); the layouts of both levels are the builds of the flow at
-commit 009a435 (the partition's flow files have not changed since commit
-f3d484a).
-Figures that rest on the SRAM's typical-only Liberty are estimates.
+Both levels pass the sign-off command on the builds of the clean run, a
+`make signoff` from a fresh clone with an empty build folder whose top was
+rebuilt from its global route by `make signoff-top` (`runs/clean_run.rst`):
+`signoff run signoff/bbrx_stream.toml` and `signoff run
+signoff/bbrx_top.toml` each end in **SIGNOFF PASS**, recorded with
+`--record` (runs `stream_signoff_06` and `top_signoff_09`, figures in
+`runs/signoff.csv`), and so do their `--release` runs. Every own
+check passes but `view_timing` (below). The RTL is that of commit 7777a2f,
+which fixed the elastic buffer's reset over a stopped rx_clk (design review
+V1); the builds are those of the flow at commit 03f54ff.
+
+The table gives the specification's targets against the figures of that
+run (`runs/clean_run.rst`, `runs/signoff.csv`). Figures that rest on the
+SRAM's typical-only Liberty are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained throughput, rate 3/4, four streams | >= 20,700 Mb/s | 20,745 Mb/s | sign-off bench, `test=workload` |
-| Decode latency, last coded bit to first information bit | <= 28 cycles | 15 cycles (R = 8) | `make latency` |
+| Decode latency, last coded bit to first information bit | <= 28 cycles | 15 cycles (R = 8) | own check `latency` |
 | Realignment skew between streams | 64 symbols | 67 symbols passed | bench `test=skew64` |
 | Elastic buffer at +-300 ppm | no overflow or underflow | none | bench runs |
-| Partition cells (planned) | about 24,000 | 22,968 synthesized, 25,454 placed and routed | `stream_signoff_05` |
-| Top cells of its own (planned) | about 14,000 | 9,392 synthesized, 10,715 placed and routed | `top_signoff_06e` |
-| Partition setup, SS with OCV, func / shift | >= 0 ps | +1.1 / +208.2 ps (extracted) | `stream_signoff_05` |
-| Partition hold, FF | >= 0 ps | +7.9 ps | `stream_signoff_05` |
-| Top setup, SS with OCV, func / shift (estimate) | >= 0 ps | +12.0 / +171.4 ps | `top_signoff_06e` |
-| Top hold, FF (estimate) | >= 0 ps | +12.2 ps | `top_signoff_06e` |
-| Flat timing across the hierarchy, func SS / FF, shift SS / FF | >= 0 ps | **-50.9 ps** (4 scan_in paths) / +7.9 / +171.4 / +7.9 ps | `own_flat_06` |
-| Slew, capacitance | Liberty's limits | none over, both levels | `stream_signoff_05`, `top_signoff_06e` |
-| core_clk skew across the hierarchy / insertion from the top pin | 100 ps / 600 ps | 77.6 ps / 476.6 ps at SS | `make clock-hierarchy` on run 6 |
-| rx_clk skew / insertion from the partition pin | 80 ps / 350 ps | 3.1 ps / 69.1 ps at SS | `make clock-hierarchy` on run 6 |
-| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 35.8 ps / 211.8 ps (SS, extracted; the four copies in the top 31.1 / 210.5 ps) | `make gray-skew-final` |
-| SLVT share of cells | <= 35% | 10.6% (partition), 0.14% (top) | `make stream-slvt`, `make top-slvt` |
-| Starting utilization, partition / top logic | 52% / 54% | 51.2% / 53.8% | `make stream-check`, `make top-check` |
-| Static IR drop, partition / top | 1.0% / 1.5% | 0.23% / 1.46% (fed from the assumed bumps) | `stream_signoff_05`, `top_signoff_06e` |
-| DRC, LVS, routing | clean | clean at both levels (0 judged DRC markers, no open or short) | `stream_signoff_05`, `top_signoff_06e` |
-| Coverage, lines and branches | >= 90% | 99.2% / 98.9% (partition), 99.3% / 99.0% (top) | `runs/coverage.rst` |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition; 90% / 90% by the top's bench alone), 93.3% / 95% (top) | `runs/coverage.rst`, Section 7.8 |
+| Partition cells (planned) | about 24,000 | 22,887 synthesized, 25,562 placed and routed | `stream_signoff_06` |
+| Top cells of its own (planned) | about 14,000 | 9,392 synthesized, 10,817 placed and routed | `top_signoff_09` |
+| Partition setup, SS with OCV, func / shift | >= 0 ps | +1.9 / +196.1 ps (extracted) | `stream_signoff_06` |
+| Partition hold, FF | >= 0 ps | +6.4 ps | `stream_signoff_06` |
+| Top setup, SS with OCV, func / shift (estimate) | >= 0 ps | +8.8 / +139.7 ps | `top_signoff_09` |
+| Top hold, FF (estimate) | >= 0 ps | +10.6 ps | `top_signoff_09` |
+| Flat timing across the hierarchy, func SS / FF, shift SS / FF | >= 0 ps | +1.9 / +6.4 / +139.7 / +6.4 ps | own check `flat_timing` |
+| Slew, capacitance | Liberty's limits | none over, both levels | `stream_signoff_06`, `top_signoff_09` |
+| core_clk skew across the hierarchy / insertion from the top pin | 100 ps / 600 ps | 74.7 ps / 477.0 ps at SS | own check `clock_hierarchy` |
+| rx_clk skew / insertion from the partition pin | 80 ps / 350 ps | 2.5 ps / 67.9 ps at SS | own check `clock_hierarchy` |
+| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 37.8 ps / 216.1 ps (SS, extracted; each copy in the top 34.2 / 216.4 ps) | own check `gray_skew` |
+| SLVT share of cells | <= 35% | 10.5% (partition), 0.4% (top) | own checks `slvt_stream`, `slvt_top` |
+| Starting utilization, partition / top logic | 52% / 54% | 51.2% / 53.8% | own checks `floorplan_stream`, `floorplan_top` |
+| Static IR drop, partition / top | 1.0% / 1.5% | 0.21% / 1.46% (fed from the assumed bumps) | `stream_signoff_06`, `top_signoff_09` |
+| DRC, LVS, routing | clean | clean at both levels (0 judged DRC markers, no open or short) | `stream_signoff_06`, `top_signoff_09` |
+| Coverage, lines and branches | >= 90% | 99.2% / 98.9% (partition), 99.3% / 99.0% (top) | `stream_signoff_06`, `top_signoff_09` |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition, with its extra bench), 93.3% / 95% (top) | `stream_signoff_06`, `top_signoff_09` |
 
-Outlines: partition 67.392 x 96.768 um (6,521.4 um2); top die 311.040 x
-155.520 um (48,373 um2), partitions at a 77.760 um pitch with 10.368 um
-channels, top logic region 70.416 x 46.872 um.
+Outlines, equal to the locked `die_area_um2` goals: partition 67.392 x
+96.768 um (6,521.4 um2), top 311.040 x 155.520 um (48,373 um2), partitions
+at a 77.760 um pitch with 10.368 um channels, top logic region 70.416 x
+46.872 um.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the reference model and
-its cases, the RTL of both levels at full size, the top-level testbench
-(bench, coverage, gate-level simulation and mutants passed on it before the
-clock-stop case below was added), the constraints
-by mode, the flow of both levels from synthesis through an ECO stage on the
-routed database to GDS, the hand-off views of both levels (GDS, LEF,
-Liberty at SS, TT and FF, netlists, SPEF and stand-alone SDC by mode) with
-their check (`runs/check_views.rst`), scan with its shift simulation at both levels,
-the full sign-off runs of both levels (SIGNOFF PASS), every own check but
-flat timing, and CI.
+its cases, the RTL of both levels at full size, the top-level testbench with
+the partition's extra bench (bench, coverage, gate-level simulation and
+mutants pass in both sign-off runs), the constraints by mode with one file
+for the partition's crossings, the flow of both levels from synthesis
+through an ECO stage on the routed database to GDS, scan with its shift
+simulation at both levels, the hand-off views of both levels (`make
+handoff`: GDS, LEF, Liberty at SS, TT and FF with on-chip variation,
+netlists with and without physical cells, SPEF, stand-alone SDC by mode)
+with their check, the integration notes (`doc/integration.rst`), the full
+sign-off runs and release runs of both levels, every own check but
+`view_timing`, and CI.
 
-Open, each a row of `signoff/pending`:
+Open, the one row of `signoff/pending`:
 
-- Flat timing across the hierarchy fails at SS in mission mode on four
-  paths from `scan_in` ports into the partitions' scan inputs (worst
-  -50.9 ps). The port buffers stand at the east edge, each such net crosses
-  up to 250 um of the top on one repeater, and the partition's first hold
-  buffer then reads that wire's slew, which the partition's timing view
-  does not carry; sign-off, which times through the view, passes them.
-  Next: repeaters sized for these nets, or scan inputs left untimed in
-  mission mode, where `scan_en` is held at 0.
+- The top timed through the partition's views does not agree with flat
+  timing to 2% of the period on every pin group (own check `view_timing`).
+  The views are pessimistic on most groups and optimistic on
+  `phy_phase_req`, the resets and, in shift mode, `sig_*` hold, each with
+  at least 55 ps of flat slack. Flat timing passes at SS and FF in both
+  modes and stands for these paths (`runs/top_backend.rst`, Section 11.1).
 
-Margins to watch: the top's IR drop is 1.46% against 1.5%, and the
-partition's setup slack +1.1 ps; a change to the grid or to the decoder
-needs its run again.
+Noticed and not changed: with rx_clkN stopped across a core reset, PHASE
+reads busy for stream N until the clock returns, and a PHASE write
+meanwhile is ignored; the specification does not define this case
+(`runs/coverage.rst`, Section 7.7).
 
-RTL freeze is declared at commit d619db0, whose RTL (`rtl/`, `macros/`)
-every figure above uses. From here on an RTL change needs a reason from a
-report, a review or a failing test, written in its commit message.
+## Known limitations
+
+- The decoder leaves a single error in block column 15 uncorrected, since
+  its rule moves a bit with one check in a layer only back towards its
+  channel value; such a codeword fails (specification, Section 3).
+- While rx_clkN is stopped, stream N receives nothing. A stop of fewer than
+  64 core cycles is not detected, and its frame is built from misplaced
+  bits that only the decoder and the CRC can flag; a longer stop aborts the
+  frame. An rx reset pulse that begins and ends while the clock is stopped
+  is not seen (specification, Section 4.8).
+- The SRAM is a register-file model with a typical Liberty view only, and
+  no layout. Every top-level timing figure through it, and the top's
+  Liberty views, are estimates, and the SRAM cells of the top's GDS are
+  empty abstracts.
+- The top's IR drop assumes a bump grid on M9 (columns every 41.472 um,
+  rows every 20.736 um for each net), given in `doc/integration.rst`.
+- The partition's views are not accurate to 2% of the period on every pin
+  group against flat timing (`view_timing` above). Flat timing passes and
+  stands for these paths.
+- Mutant survivors: stream mutants 19, 31 and 96 (19 was numbered 20 before
+  the elastic buffer fix) and top mutant 27 are
+  proved equivalent by `make mutant-proofs`; top mutant 13 only while
+  rx_clk runs; top mutant 101 is caught by `make counter-carry`, a
+  65,536-frame bench too long for the sign-off bench (`runs/coverage.rst`,
+  Section 7).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its builds are those of the clean run
+(`runs/clean_run.rst`): `make signoff` started at 01:14 UTC on a fresh clone
+of commit eb956c4 with an empty build folder at eight threads, built and
+signed off the partition, and was stopped in the sign-off of its first top
+(run 8, one slew pin over); the top was then rebuilt from its global route
+by `make signoff-top` at commit 03f54ff. The clone's checkout moved forward
+during the run, and no move changed an input of a stage that had already
+run. The tagged commit holds the flow of commit d0716d9, the record that the
+sign-off runs wrote (`runs/signoff.csv`) and the documents.
+
+The table below gives the runs of the release and their verdicts.
+
+| Run | Commit of the checkout | Verdict |
+|---|---|---|
+| `signoff run signoff/bbrx_stream.toml --record` (`stream_signoff_06`) | 778c45b | SIGNOFF PASS, 27 checks |
+| `signoff run signoff/bbrx_stream.toml --release` | 778c45b | SIGNOFF PASS, 28 checks |
+| `signoff run signoff/bbrx_top.toml --record` (`top_signoff_09`) | 129bbf6 | SIGNOFF PASS, 29 checks |
+| `signoff run signoff/bbrx_top.toml --release` | d0716d9 | SIGNOFF PASS, 30 checks |
+| `make handoff`, `make check-views` | d0716d9 | PASS, PASS |
+| Own checks | 03f54ff to 778c45b | all PASS but `view_timing` |
+
+The clean run took 3 h 04 min up to the stop (the partition 2 h 13 min of
+it) and 1 h 32 min for the top's part, on a machine shared with other work,
+and the reruns of the top's sign-off and release runs after a clash between
+two sign-off runs about 40 min more (`runs/clean_run.rst`, Section 3).
+`.ci/run` passed on a clean clone of commit 9c61638 in 1,317 s (22 min),
+beside the clean run at the lowest priority.
 
 ## Tools
 
@@ -103,15 +159,18 @@ partition's flow through global placement with the floorplan check and
 reference model's checks, a regeneration check of the cases and the decode
 latency bench.
 
-`make signoff` rebuilds both levels to GDS from a clean checkout, runs the
-sign-off command on each and then the project's own checks: the scan flush
-of every chain at both levels, the four-state reset simulation, the decode
-latency, Gray pointer skew, SLVT share, the floorplan checks, clock skew and
-insertion per level and across the hierarchy, and flat timing. Each step's
-verdict is a line of `build/own/summary.txt`. It takes several hours from
-an empty build folder, most of it in the two detailed routes. It ran as a
-whole on the builds of commit 009a435: both sign-off runs passed and every
-own check but flat timing (`runs/own_checks.rst`, Section 2).
+`make signoff` rebuilds both levels to GDS from a clean checkout and runs,
+at eight threads: the partition's sign-off run (recorded with `--record`)
+and its release run, the top's build beside it, the top's sign-off and
+release runs, the hand-off views with their check, and the project's own
+checks: the scan flush of every chain at both levels, the four-state reset
+simulation, the decode latency, Gray pointer skew, SLVT share, the
+floorplan checks, clock skew and insertion per level and across the
+hierarchy, flat timing, and the top timed through the partition's views
+against flat timing. Each step's verdict is a line of
+`build/own/summary.txt`. `make signoff-top` runs the top's part alone on a
+partition that it has built. From an empty build folder the partition takes
+about two hours and the top about one, most of it in the detailed routes.
 
 ## Layout
 
@@ -139,8 +198,9 @@ own check but flat timing (`runs/own_checks.rst`, Section 2).
 | `make top-eco` | the top's Vt-swap ECO on its routed database |
 | `make top-gds` | top to GDS, with the partition's GDS merged |
 | `make stream-signoff` | full sign-off run of the partition |
-| `make signoff` | both levels from a clean checkout, sign-off runs and own checks |
-| `make flat-timing`, `make clock-hierarchy` | flat timing and clock trees across the hierarchy |
+| `make signoff` | both levels from a clean checkout, sign-off and release runs, views and own checks |
+| `make signoff-top` | the top's part of `make signoff` on a built partition |
+| `make flat-timing`, `make clock-hierarchy`, `make view-timing` | flat timing, clock trees across the hierarchy, the top through the partition's views against flat timing |
 | `make handoff`, `make check-views` | hand-off views of both levels from the final builds, and their check |
 | `make latency`, `make xcheck`, `make scan-stream`, `make scan-top` | own checks |
 | `make mutant-proofs`, `make counter-carry` | equivalence runs of mutant survivors; the hour-long run of the CRC_ERRORS carry |
