@@ -52,7 +52,7 @@ The partition was built once, from synthesis to its views, in 2 h 13 min
 (01:14 to 03:27, the detailed route 77 min of it, on a machine shared with
 other runs). Its ECO swapped one buffer to SLVT. Both sign-off runs of the
 table below judged the same build. The first ran at commit 5366693 with no
-``../shared/lock`` beside the clone; the second ran at commit 778c45b with
+the locked files' source beside the clone, so ``lock`` was not applicable; the second ran at commit 778c45b with
 the lock and the partition's extra bench.
 
 ==================  ===================================  ===================================

@@ -75,7 +75,7 @@ top_eco_07,2026-12-21,top,eco,12.6,0.0,12.2,,,,,rerun of top_eco_06 with eco_app
 own_gray_06,2026-12-21,stream,gray,,,,,,,,make gray-skew-final on run 6: partition alone 35.8 ps skew and 211.8 ps delay at SS; the four copies in the top identical at 31.1 and 210.5 ps; PASS
 handoff_06,2026-12-21,both,handoff,,,,,,,,make handoff and make check-views on the builds of commit 009a435: the top's model from both netlists with OCV put back; SDC pairs within 0.8 ps and port groups within 5.0 ps of flat timing; PASS
 top_route_07,2026-12-21,top,route,10.2,0.0,10.1,0,0,,,development top of commit e879ca2 on run 6's partition with the views' 50 ps input bound: 89 scan repeaters and 43 pin buffers; flat timing passes (func SS +1.1 ps); no data input over its bound
-stream_signoff_06a,2026-12-21,stream,signoff,1.9,0.0,6.4,,0,3802.2,25562,clean run (fresh clone of eb956c4 moved to 5366693): SIGNOFF PASS with 26 checks and its release run with 27; lock not applicable (no lock beside the clone)
+stream_signoff_06a,2026-12-21,stream,signoff,1.9,0.0,6.4,,0,3802.2,25562,clean run (fresh clone of eb956c4 moved to 5366693): SIGNOFF PASS with 26 checks and its release run with 27; lock not applicable (no locked source beside the clone)
 stream_signoff_06,2026-12-21,stream,signoff,1.9,0.0,6.4,,0,3802.2,25562,the same partition at commit 778c45b with the lock and the extra bench: SIGNOFF PASS (27 checks) and release run PASS (28); IR 0.21%; 5.76 mW; mutants 93.3% / 95%
 top_signoff_08,2026-12-21,top,signoff,,,,,0,,,clean run's first top (commit 9c61638): sign-off stopped after electrical failed one slew pin (place2325/A 328 ps after the ECO's SLVT swap; 353 ps before) at the end of a 203 um net
 top_route_09,2026-12-21,top,final,10.2,0.0,10.6,0,0,1635.5,10817,clean run's top from global route on (commit 03f54ff): 134 buffers on 101 nets over 120 um; no slew pin over at the ECO
