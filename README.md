@@ -137,8 +137,9 @@ The clean run took 3 h 04 min up to the stop (the partition 2 h 13 min of
 it) and 1 h 32 min for the top's part, on a machine shared with other work,
 and the reruns of the top's sign-off and release runs after a clash between
 two sign-off runs about 40 min more (`runs/clean_run.rst`, Section 3).
-`.ci/run` passed on a clean clone of commit 9c61638 in 1,317 s (22 min),
-beside the clean run at the lowest priority.
+`.ci/run` passed on a clean clone of the tagged commit in 1,077 s (18 min)
+on an otherwise idle machine, and on one of commit 9c61638 in 1,317 s beside
+the clean run at the lowest priority.
 
 ## Tools
 
