@@ -243,10 +243,13 @@ View                            Content and source
 ``_FF``                         driving cells and with ``scan_en`` free, so that the shift
                                 paths are in it too. The top's is written by OpenSTA from both
                                 levels' netlists and SPEF, as flat timing loads them, with the
-                                SDC's 5% on-chip variation put back into every arc
-                                (``flow/scripts/model_ocv.tcl``). The SS and TT models are
-                                meant for setup and the FF model for hold. The partition's
-                                comes from ``make stream-handoff``.
+                                SDC's 5% on-chip variation put back into every check arc
+                                (``flow/scripts/model_ocv.tcl``); its delay arcs are nominal,
+                                for the user's derate to scale as the top's SDC scales the
+                                partition's. The SS and TT models are meant for setup and the
+                                FF model for hold. The partition's comes from ``make
+                                stream-handoff``, with the clock pins at the transitions of
+                                Section 9.
 ``LEVEL.v``                     Netlist without taps and fillers, as the timing views use it.
 ``LEVEL_physical.v``            Netlist with every cell, taps and fillers included (the flow
                                 inserts no decap cells).
@@ -288,15 +291,27 @@ plus the 3.5 mW that the specification states.
 
 The top's IR drop rests on the assumed bumps of Section 7.
 
-The partition's timing model is written nominal by ``write_timing_model``,
-which sets the SDC's derates aside, and does not carry the wire slew that
-the top presents at its pins. Sign-off of the top, which times the
-partitions through that model, therefore sees boundary paths inside a
-partition a few tens of ps more optimistically than flat timing does (the
-four ``scan_in`` paths of ``signoff/pending``). The top's own model is taken
-from both netlists and carries the derates, so it does not inherit this.
+The models are written by OpenSTA's ``write_timing_model``, which sets the
+SDC's derates aside; ``model_ocv.tcl`` then moves every setup and hold
+arc to the derated figure of its own paths, since a user's derate does not
+scale a check, and sets every clock-to-output table to the nominal
+arrival, which the user's derate scales (the sign-off command requires at
+least 5% on every cell, the models' too). Its setup and hold arcs are
+single values, not tables of the input slew: the partition's
+data inputs are written at 50 ps, the ``max_transition`` on each of its
+input pins, which the top's repair and the view check hold; its clock
+pins at the transitions that the top's tree delivers to them
+(``flow/stream/view_clocks.tcl``: core_clk 55, 44 and 39 ps at SS, TT and
+FF, rx_clk 18, 12 and 10 ps), which the view check holds to within 10 ps.
+A clock-to-output table is set to the nominal arrival at the SDC's 10 fF
+load plus the pin's own capacitance, which is the load at which a user
+looks it up. The reset inputs are bounded by ``set_max_delay
+-ignore_clock_latency`` at both levels, so their arcs are written without
+the capture clock's latency. The top's own model is written with ideal
+clock edges at its clock ports.
 
-Each model's arcs are single values for a given input, written with ideal
-slew at the block's pins, and its clock-to-output tables are set at the
-10 fF load of the SDC. The view check found them 1 to 5 ps optimistic
-against flat timing at the port groups (``runs/check_views.rst``).
+Against flat timing, the top timed through the partition's views agrees
+within 2% of the core_clk period on every pin group of every copy
+(``make view-timing``, ``scripts/view_timing.tcl``); the figures are in
+``runs/top_backend.rst``, Section 11.1. The top's own model against flat
+timing at its port groups is in ``runs/check_views.rst``.

@@ -74,7 +74,7 @@ $(STREAM_FINAL)/final.gds: $(STREAM_FINAL)/final.odb
 # floorplan, which depends on the LEF by date, is not rebuilt for nothing
 
 $(STREAM_BUILD)/views/bbrx_stream_TT.spef: $(STREAM_FINAL)/final.odb \
-                                           $(call stamp,stream_handoff,flow/scripts/stream_handoff.tcl flow/scripts/model_ocv.tcl $(STREAM_SETTINGS))
+                                           $(call stamp,stream_handoff,flow/scripts/stream_handoff.tcl flow/scripts/model_ocv.tcl flow/stream/view_clocks.tcl $(STREAM_SETTINGS))
 	rm -rf $(STREAM_BUILD)/views_new
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner VIEW_DIR=views_new $(OPENROAD) -threads $(FLOW_THREADS) -no_init -no_splash -exit \

@@ -696,51 +696,83 @@ top with the new views fails ``view_timing`` on its 123 pins.
 
 ``view_timing.tcl`` compares, for every pin group of every copy, the worst
 slack of the top timed through the views with that of flat timing, and
-allows 17.4 ps (2% of the core period). On run 7, with views written
-nominal, the input groups agreed within 6 ps at SS, but at FF the views
-were 20 to 31 ps optimistic on ``dec_*``, ``sts_*``, ``sig_*``,
-``phy_sample`` and two scan inputs: write_timing_model sets the SDC's 5%
-derate aside, and a derate set on the view's cell at the top changed none
-of these figures, so the partition's internal paths carried no on-chip
-variation at all. The views now get it back (``model_ocv.tcl``, sourced by
-``stream_handoff.tcl``): each check arc moves by its path's derated less
-nominal margin, and each clock-to-output table goes to the derated arrival
-at the 10 fF port load.
+allows 17.4 ps (2% of the core period). It failed in the first clean run's
+top (run 9, ``runs/clean_run.rst``) on most groups, 19 to 52 ps
+pessimistic and up to 249 ps optimistic. Three attempts were made at it:
+the views written nominal (run 7: the input groups within 6 ps at SS, but
+20 to 31 ps optimistic at FF), the views with the SDC's on-chip variation
+put back into each arc (run 9: the table's "before" column), and the one
+below, which reads each remaining difference down to its cause on one
+pin's paths in both sessions (``report_checks -format
+full_clock_expanded`` through ``u_stream0/phy_sample[1]``,
+``u_stream0/sig_valid``, ``u_stream0/core_rst_n`` and
+``u_stream0/sig_word[0]``):
 
-The table below gives the groups that still lie apart in the clean run's
-top (run 9, ``runs/clean_run.rst``), for partition 0; the reports
-(``build/hier/reports/view_timing_*.rpt``) list every copy. A negative
-difference means the views are pessimistic, and "within" that the group
-lies inside the bound.
+* Clock-to-output arcs were derated twice: ``model_ocv.tcl`` put the
+  derated arrival into each table, and the top's 5% derate scaled the
+  view's delay arcs again (``sig_valid``: 522.2 ps read against 497.3 in
+  the table, 25 ps at SS, 12 ps at FF). The tables now hold the nominal
+  arrival. A derate of 1.0 on the partition's cell at the top was tried
+  first and fails the sign-off command's ``sdc`` check, which wants at
+  least 5% on every cell (``signoff run --only timing`` on run 9's top);
+  a check arc is not scaled by a derate, so the setup and hold arcs keep
+  their derated figures.
+* The tables were set at the SDC's 10 fF, but the top looks them up at its
+  load plus the view pin's own capacitance (4.1 fF on ``sig_valid``, the
+  partition's wire), 28 ps late at SS. They are now set at 10 fF plus that
+  capacitance.
+* The views were written with an ideal edge at the clock pins, where the
+  top's tree delivers 52 to 54 ps (core_clk, SS) over a long trunk wire:
+  each register's clock arrived 14.6 ps earlier in the model than in the
+  chip, so setup arcs read pessimistic and clock-to-output arcs
+  optimistic by about that much. The views are now written with the
+  clock transitions of ``flow/stream/view_clocks.tcl`` (the worst of run
+  9's four copies, rounded up), and ``view_timing`` fails when a copy's
+  pin lies more than 10 ps from them.
+* The resets are bounded by ``set_max_delay 600 -ignore_clock_latency``
+  at both levels, but ``write_timing_model`` wrote their arcs less the
+  capture latency (230 ps on core_clk, 52 ps on rx_clk). Their arcs are
+  now written without it.
+* ``view_timing`` itself resolved the rx_clkN budgets from each
+  partition's rx_clk pin, since the views' clock pins count as registers
+  in that session, where flat timing and the sign-off's resolved
+  constraints (``effective.sdc``) count them from the ideal edge (33.4 ps
+  on ``phy_sample``). It now holds the partitions' clock pins at 0 while
+  it reads the SDC, as flat timing does.
+* ``view_timing`` read the kit's plain clock-gate Liberty, which in shift
+  mode stops every edge at the top's gates, so the gated registers behind
+  ``sig_*`` went untimed at FF; it now reads the copies that flat timing
+  reads (``gate_liberty.tcl``).
 
-==================  =====  ==============  ==============  ==============
-Group               Mode   SS setup (ps)   FF hold (ps)    Views are
-==================  =====  ==============  ==============  ==============
-``dec_*``           func   -35.8           within          pessimistic
-``sig_*``           func   -42.1           within          pessimistic
-``sig_*``           shift  -42.1           +41.3           optimistic at FF
-``sts_*``           func   -27.4           within          pessimistic
-``cfg_*``           func   -18.9           within          pessimistic
-``scan_in``         func   -22.7           within          pessimistic
-``phy_sample``      func   -47.0           within          pessimistic
-``phy_phase_req``   func   +24.5           -19.8           optimistic at SS
-``rx_rst_n``        func   +42.2           untimed         optimistic
-``core_rst_n``      func   +248.7          untimed         optimistic
-==================  =====  ==============  ==============  ==============
+The "after" figures come from views written with this commit's scripts
+on the first clean run's partition database (``stream_signoff_06``),
+timed with run 9's top database, which was built with the earlier views.
+Groups of ``u_stream0``, view slack less flat slack (ps); negative means
+the views are pessimistic:
 
-The input groups are now 19 to 47 ps pessimistic at SS, since their arcs
-are written at the 50 ps bound and with the derate, while the top delivers
-about 23 ps to ``phy_sample`` and less than the bound elsewhere. The
-outputs' clock-to-output arcs combine the latest clock and the longest
-path over all registers of a pin. ``phy_phase_req`` leaves the partition
-from a register clocked by ``rx_clk``, whose arc the top reads against its
-own port budget. The resets are bounded in the partition by a 600 ps
-maximum delay that ignores clock latency, while flat timing times them from
-the top's reset synchronizers against the core period. In shift mode the
-views were written from the flow's constraints, with the scan enable free,
-so ``sig_*`` hold in shift reads a path that shift mode does not have.
+==================  =========  =========  =========  =========
+Group               func SS    func SS    FF, both   FF, both
+                    before     after      before     after
+==================  =========  =========  =========  =========
+``cfg_*``           -18.9      -4.7       +3.2       -4.8
+``scan_in``         -22.7      -8.4       +4.8       -5.1
+``phy_sample``      -47.0      -8.6       +16.1      -2.9
+``dec_*``           -35.8      -4.1       -13.5      +2.2
+``sig_*``           -42.1      -4.1       -14.2      +0.5
+                                          (+41.3 in
+                                          shift)
+``sts_*``           -27.4      -2.5       -17.3      +2.7
+``scan_out``        -11.9      -3.1       -15.9      +2.0
+``phy_phase_req``   +24.5      -1.1       -19.8      +1.5
+``core_rst_n``      +248.7     -9.4       untimed    untimed
+``rx_rst_n``        +42.2      -9.8       untimed    untimed
+==================  =========  =========  =========  =========
 
-Every optimistic group keeps at least 55 ps of slack in flat timing, which
-passes at SS and FF in both modes (+1.9, +6.4, +139.7 and +6.4 ps) and is
-the figure that stands for these paths. The agreement stays open in
-``signoff/pending``.
+Over all four copies, the widest difference is 13.4 ps at SS in both
+modes (``core_rst_n`` of ``u_stream2``, views pessimistic) and 5.2 ps at
+FF in both modes, and every session passes. The remaining pessimism at SS
+is mostly the data inputs' arcs, written at the 50 ps bound while the top
+delivers 20 to 25 ps. Flat timing is unchanged by these changes (func SS
++1.9, FF +6.4, shift SS +139.7, FF +6.4 ps). The clean run at this commit
+gives the figures of the rebuilt top (``runs/clean_run.rst``).
+

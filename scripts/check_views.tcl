@@ -600,15 +600,18 @@ if {$check eq "model"} {
   read_verilog $wrapper
   link_design bbrx_top_wrapper
 
-  # Clocks, case analysis, drive and load of the delivered SDC, which name
-  # ports and clocks only. Its derates are left out, because the model's
-  # arcs already carry them.
+  # Clocks, case analysis, drive, load and the global derates of the
+  # delivered SDC, which name ports and clocks only. The model's check arcs
+  # carry their paths' variation, and its delay arcs are nominal, so that
+  # the derate scales them as it scales any cell (model_ocv.tcl). The
+  # derates on the register file's cells name cells that the model hides.
   set channel [open $sdc r]
   set lines [split [read $channel] \n]
   close $channel
   set budgets {}
   foreach line $lines {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_driving_cell|set_load) } $line]
+        || [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]
         || [regexp {^set_case_analysis .*\[get_ports [^\]]*\]$} $line]} {
       eval $line
     } elseif {[regexp {^set_(input|output)_delay -clock (\S+)(?: -reference_pin \[get_pins \{[^\}]*\}\])? -max (\S+) \[get_ports (.*)\]$} \

@@ -55,19 +55,34 @@ foreach input [list $top_netlist $top_spef $view_lib $sdc $flat_table] {
 # Libraries, netlist, constraints and parasitics
 # ==========================================================================
 
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# The kit's cells with its clock gates made transparent, as flat timing
+# reads them: with the plain views, scan_en at 1 in shift mode stops every
+# edge at the gates, and the top's gated registers behind the partitions'
+# sig_* pins go untimed
 suppress_msg 1111 1212
-foreach vt {R L SL} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
-  }
-}
+source flow/scripts/gate_liberty.tcl
+read_cell_liberty $corner [file dirname $report_dir]/liberty
 read_liberty $sram_lib
 read_liberty $view_lib
 read_verilog $top_netlist
 link_design -no_black_boxes $design
+# The partitions' clock pins are held at 0 while the SDC is read, as flat
+# timing holds them, so that at_mean_arrival takes the same reference pins
+# at both: the top's own registers, and for rx_clkN, which reaches no top
+# register, the clock's ideal edge, as the sign-off's resolved constraints
+# have it. Left free, the views' clock pins would count as registers here
+# and each rx_clkN budget would start at its partition's pin.
+set partition_clock_pins {}
+foreach partition $partitions {
+  lappend partition_clock_pins {*}[get_pins -quiet [list $partition/core_clk $partition/rx_clk]]
+}
+if {[llength $partition_clock_pins] != 2 * [llength $partitions]} {
+  finish FAIL "the partitions' clock pins are not all found"
+}
+set_case_analysis 0 $partition_clock_pins
 set ::clock_tree_built 1
 read_sdc $sdc
+unset_case_analysis $partition_clock_pins
 read_spef $top_spef
 
 # ==========================================================================
@@ -96,6 +111,27 @@ foreach partition $partitions {
     set slew [get_property $pin slew_max]
     if {$slew > $bound} {
       lappend over [format "%s/%s %.1f ps over %s ps" $partition $port $slew $bound]
+    }
+  }
+}
+
+# The views are written with the clock transitions of view_clocks.tcl at
+# the clock pins; the top must deliver each within the tolerance
+source flow/stream/view_clocks.tcl
+set clock_lines {}
+foreach partition $partitions {
+  dict for {port transition} [dict get $view_clock_transition $corner] {
+    set pin [get_pins -quiet [list $partition/$port]]
+    if {![llength $pin]} {
+      finish FAIL "$partition/$port is not in the netlist"
+    }
+    foreach side {max min} {
+      set slew [get_property $pin slew_$side]
+      set line [format "%s/%s %s %.1f ps, view %s ps" $partition $port $side $slew $transition]
+      if {abs($slew - $transition) > $view_clock_tolerance} {
+        lappend over "$line: more than $view_clock_tolerance ps apart"
+      }
+      lappend clock_lines $line
     }
   }
 }
@@ -190,6 +226,11 @@ dict for {group entry} $groups {
   incr compared
 }
 puts $channel ""
+puts $channel "Clock transitions at the partitions' clock pins:"
+foreach line $clock_lines {
+  puts $channel "  $line"
+}
+puts $channel ""
 puts $channel "Slew over the views' bounds:"
 foreach line $over {
   puts $channel "  $line"
@@ -201,7 +242,7 @@ dict for {pin entry} $flat {
 }
 close $channel
 
-set details [format "%d pin groups compared, %d pins untimed in both, widest difference %.1f ps, %d groups apart, %d slews over bound" \
+set details [format "%d pin groups compared, %d pins untimed in both, widest difference %.1f ps, %d groups apart, %d slews off their bound" \
   $compared $untimed $widest [llength $apart] [llength $over]]
 if {[llength $apart] || [llength $over] || !$compared} {
   finish FAIL $details

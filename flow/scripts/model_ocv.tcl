@@ -11,10 +11,21 @@
 # is taken on the same paths, so the model's own way of counting an arc
 # (data delay less capture latency plus the check) is kept.
 #
-# A clock-to-output table is moved so that it gives the derated arrival at
-# the load that the SDC puts on the port. As written, each table adds the
-# driver's delay into the load on top of an arrival already taken with the
-# block's own wire, which read 6 to 30 ps late against flat timing.
+# A clock-to-output table is moved so that it gives the nominal arrival at
+# the load that the SDC puts on the port, looked up as a user looks it up:
+# at that load plus the pin's own capacitance (the block's wire), which the
+# model declares and a user adds to the load it sees. As written, each
+# table adds the driver's delay into the load on top of an arrival already
+# taken with the block's own wire, which read 6 to 30 ps late against flat
+# timing; set at the bare load, the tables read 20 to 30 ps late at SS.
+#
+# Delay tables stay nominal because the user's derate scales them (the
+# sign-off command requires at least 5% on every cell, the models' too);
+# set derated, they were derated twice at the top, 25 ps late at SS. A
+# check arc is not scaled by a derate, so it carries its paths' variation
+# itself. An input bounded by set_max_delay -ignore_clock_latency (the
+# resets) gets an arc without the capture latency, which write_timing_model
+# counts in.
 
 # Worst setup or hold margin from one transition of an input to one clock,
 # as the model counts it; empty when no such path is timed
@@ -32,6 +43,13 @@ proc model_margin {port transition role clock} {
     set data    [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $start}]
     set latency [sta::time_sta_ui [$path_end target_clk_delay]]
     set check   [sta::time_sta_ui [$path_end margin]]
+    # A port bounded by set_max_delay -ignore_clock_latency (the resets, at
+    # both levels) gets its arc without the capture latency, as the top
+    # counts it; such an arc is written as it stands, not moved
+    if {[$path_end is_path_delay]} {
+      set latency 0.0
+      dict set ::model_latency_free [list $port $role $clock] 1
+    }
     set value [expr {$role eq "setup" ? $data - $latency + $check : $latency - $data + $check}]
     if {$margin eq "" || $value > $margin} {
       set margin $value
@@ -59,8 +77,8 @@ proc model_arrival {port transition side} {
 }
 
 # Arcs of a model written by write_timing_model: {pin clock type table
-# transition line value loads}, one for each value line of a setup, hold or
-# clock-to-output arc
+# transition line value loads capacitance}, one for each value line of a
+# setup, hold or clock-to-output arc
 proc model_arcs {lines} {
   set arcs {}
   set pin {}
@@ -68,11 +86,14 @@ proc model_arcs {lines} {
   set type {}
   set table {}
   set loads {}
+  set capacitance 0.0
   set index 0
   foreach line $lines {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
       set clock {}
       set type {}
+      set capacitance 0.0
+    } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $line -> capacitance]} {
     } elseif {[regexp {^\s*timing\(\)} $line]} {
       set clock {}
       set type {}
@@ -86,7 +107,7 @@ proc model_arcs {lines} {
               && $type in {setup_rising hold_rising rising_edge}
               && $table in {rise_constraint fall_constraint cell_rise cell_fall}} {
       set transition [expr {[string match rise* $table] || $table eq "cell_rise" ? "rise" : "fall"}]
-      lappend arcs [list $pin $clock $type $table $transition $index $value $loads]
+      lappend arcs [list $pin $clock $type $table $transition $index $value $loads $capacitance]
     }
     incr index
   }
@@ -105,6 +126,7 @@ proc table_value {loads values load} {
 }
 
 proc derate_timing_model {lib_file corner output_load report_file} {
+  set ::model_latency_free [dict create]
   set channel [open $lib_file r]
   set lines [split [read $channel] \n]
   close $channel
@@ -139,7 +161,7 @@ proc derate_timing_model {lib_file corner output_load report_file} {
     }
   }
 
-  # Checks move by the difference, delay tables to the derated arrival; an
+  # Checks move by the difference, delay tables to the nominal arrival; an
   # arc whose path is not found again stays nominal and is listed
   set report [open $report_file w]
   puts $report [format "%-24s %-9s %-13s %-4s %10s %10s %10s %8s" \
@@ -148,7 +170,7 @@ proc derate_timing_model {lib_file corner output_load report_file} {
   set moved 0
   set largest 0.0
   foreach arc $arcs {
-    lassign $arc pin clock type table transition index value loads
+    lassign $arc pin clock type table transition index value loads capacitance
     set key [list $pin $clock $type $transition]
     set derated [dict get $figures derated $key]
     set nominal [dict get $figures nominal $key]
@@ -166,10 +188,18 @@ proc derate_timing_model {lib_file corner output_load report_file} {
       if {[llength $loads] != [llength $numbers] || [llength $loads] < 2} {
         error "derate_timing_model: $pin $table has [llength $numbers] values on [llength $loads] loads"
       }
-      set shown [table_value $loads $numbers $output_load]
-      set shift [expr {$derated - $shown}]
+      # The top looks the table up at its own load plus the pin's
+      # capacitance (the block's wire), so the load that the SDC puts on
+      # the port counts on top of that capacitance here too
+      set shown [table_value $loads $numbers [expr {$output_load + $capacitance}]]
+      set shift [expr {$nominal - $shown}]
       set values [lmap number $numbers {format %.5f [expr {$number + $shift}]}]
       set change [format "%+.2f" $shift]
+    } elseif {[dict exists $::model_latency_free [list $pin [dict get {setup_rising setup hold_rising hold} $type] $clock]]} {
+      set difference [expr {$derated - $value}]
+      set values [list [format %.5f $derated]]
+      set change [format "%+.2f" $difference]
+      set shown $value
     } else {
       set difference [expr {$derated - $nominal}]
       set values [list [format %.5f [expr {$value + $difference}]]]

@@ -66,6 +66,14 @@ foreach port [all_inputs -no_clocks] {
   dict set bounded_pins [get_name $port] $input_slew_bound
 }
 
+# The clock pins get the transition that the top's tree delivers to them
+# (flow/stream/view_clocks.tcl), so that each register's clock arrival in
+# the model is the one it has in the chip
+source flow/stream/view_clocks.tcl
+dict for {clock_port transition} [dict get $view_clock_transition $corner] {
+  set_input_transition $transition [get_ports $clock_port]
+}
+
 report_clock_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
