@@ -235,12 +235,20 @@ Pins                                       Edge    Span
 3.5 Power and routing
 ---------------------
 
-The top's standard cells have M1 and M2 rails and M5 straps at a pitch of
-10.368 um. M6 straps at the same pitch cross everything and join the
-partitions' M5 pins. M7 straps at 20.736 um and an M8 and M9 mesh at
-41.472 um carry the supply down from the bumps on M9. The SRAMs' M4 pins are
-joined by M5 straps over each SRAM. Signals route on M2 to M7 (over the
-partitions on M6 and M7), and M8 and M9 carry power only.
+The grid is built by ``flow/scripts/top_pdn.tcl`` from the pitch
+``strap_pitch`` (10.368 um) of ``flow/top/settings.tcl``. The top's
+standard cells have M1 and M2 rails and M5 straps at a quarter of it
+(2.592 um). M6 straps at half of it (5.184 um) cross everything and join
+the partitions' M5 pins; M7 straps, also at 5.184 um, and an M8 and M9 mesh
+at 10.368 um carry the supply down from the bumps on M9. The SRAMs' M4 pins
+are joined by M5, M6 and M7 straps at 2.592 um over each SRAM. The assumed
+bumps stand in columns 41.472 um apart and rows 20.736 um apart, each
+feeding its M9 strap at five points (Section 7 of ``doc/integration.rst``
+and ``[power]`` in ``signoff/bbrx_top.toml``). Signals route on M2 to M7
+(over the partitions on M6 and M7), and M8 and M9 carry power only. This
+is the grid of the top's run 6 and later (``runs/top_backend.rst``,
+Sections 8 and 9); the run-4 grid had M5 and M6 straps at 10.368 um, M7
+at 20.736 um and the mesh at 41.472 um.
 
 3.6 Scan
 --------

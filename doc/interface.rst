@@ -207,7 +207,12 @@ core_rst_n while an rx_clkN is stopped      As core_rst_n alone. A frame whose c
                                             stream N leaves the block, STATUS shows no
                                             overflow or underflow of stream N, and the next
                                             frame is delivered intact (specification
-                                            Section 4.8, design review V1).
+                                            Section 4.8, design review V1). PHASE can
+                                            read stream N busy until rx_clkN runs again,
+                                            and a PHASE write for it meanwhile is ignored.
+PHASE written while rx_clkN is stopped      Stream N reads busy until rx_clkN runs again;
+                                            the request is then sent, and further writes
+                                            meanwhile are ignored.
 apb_rst_n alone                             The APB side resets. The configuration and the
                                             core side are not affected; apb_irq is 0 while
                                             the APB side is in reset.

@@ -463,6 +463,13 @@ while the clock is stopped    of the elastic buffer stays in reset until the wri
                               When the clock runs again both sides restart empty, no group
                               written before the reset reaches frame sync, and neither the
                               overflow nor the underflow flag is set.
+Phase request while the       ``sts_phase_busy`` stays 1 and later requests are ignored until
+clock is stopped              the clock runs, and the request is then sent as in Section 4.7.
+``core_rst_n`` asserted       The core side of the handshake restarts at its even phase. If the
+while the clock is stopped,   rx side last acknowledged at the odd phase (after an odd number
+after a phase request         of requests), ``sts_phase_busy`` reads 1 until the clock runs, and
+                              a request meanwhile is ignored. The rx side then acknowledges
+                              without sending a request, as for a reset in mid-request.
 ============================  ================================================================
 
 At the top a frame cut by a stop is closed early as in Sections 5.2 and 5.3. A
