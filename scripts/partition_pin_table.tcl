@@ -4,25 +4,22 @@
 # ==========================================================================
 
 # Sourced by flat_timing.tcl and view_timing.tcl once their design is timed.
-# A pin's slack is the worst over the leaf pins that only paths through it
-# reach: inside the partition for an input, at the top for an output. Where
-# the partition is a Liberty cell, its own input pin is the endpoint.
+# A pin's slack is that of the worst path through it; where the partition is
+# a Liberty cell, its input pin is the paths' endpoint.
 
-proc leaf_loads {net} {
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
-
-proc worst_pin_slack {pins path_delay} {
+# Worst slack of the paths through (or, at a Liberty cell's input, to) a
+# pin. A pin's own slack property can lie 20 ps off its worst path at hold,
+# since it is kept per transition apart from common-path pessimism, so the
+# paths are taken instead
+proc worst_path_slack {pin path_delay through} {
   set worst {}
-  foreach pin $pins {
-    set slack [get_property $pin slack_$path_delay]
-    if {$slack eq "" || abs($slack) > 1e6} {
+  set side [expr {$through ? "-through" : "-to"}]
+  foreach path_end [find_timing_paths $side $pin -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1] {
+    if {[$path_end is_unconstrained]} {
+      continue
+    }
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {abs($slack) > 1e6} {
       continue
     }
     if {$worst eq "" || $slack < $worst} {
@@ -48,28 +45,12 @@ proc write_pin_table {file partitions path_delay flat} {
         continue
       }
       set slew -
-      if {$direction eq "input"} {
-        if {$flat} {
-          set pins [leaf_loads [get_nets -quiet [list $name]]]
-        } else {
-          set pins [list $pin]
-          set slew [format %.1f [get_property $pin slew_max]]
-        }
-      } else {
-        set net [get_nets -quiet -of_objects $pin]
-        set pins {}
-        foreach top_pin [leaf_loads $net] {
-          if {![string match $partition/* [get_full_name $top_pin]]} {
-            lappend pins $top_pin
-          }
-        }
-        foreach top_port [get_ports -quiet -of_objects $net] {
-          if {[get_property $top_port direction] eq "output"} {
-            lappend pins $top_port
-          }
-        }
+      set through 1
+      if {$direction eq "input" && !$flat} {
+        set through 0
+        set slew [format %.1f [get_property $pin slew_max]]
       }
-      set slack [worst_pin_slack $pins $path_delay]
+      set slack [worst_path_slack $pin $path_delay $through]
       set shown [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
       puts $channel "$name\t$direction\t$shown\t$slew"
       incr rows

@@ -117,7 +117,11 @@ set setup_margin 30
 unset_dont_use [get_lib_cells {*_SL SDFH*}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 set_dont_use [get_lib_cells {*_SL SDFH*}]
-set hold_margin 10
+# Routing took about 10 ps of hold from the SRAM data inputs (the clock
+# to the SRAMs reads later extracted than estimated here), and flat timing
+# reads those paths 1.6 ps below the partition's views: a 10 ps margin left
+# the partitions' dec_data to the SRAMs at -1.1 ps flat, so 20 is kept
+set hold_margin 20
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 global_route -start_incremental
