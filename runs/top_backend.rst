@@ -773,6 +773,69 @@ modes (``core_rst_n`` of ``u_stream2``, views pessimistic) and 5.2 ps at
 FF in both modes, and every session passes. The remaining pessimism at SS
 is mostly the data inputs' arcs, written at the 50 ps bound while the top
 delivers 20 to 25 ps. Flat timing is unchanged by these changes (func SS
-+1.9, FF +6.4, shift SS +139.7, FF +6.4 ps). The clean run at this commit
-gives the figures of the rebuilt top (``runs/clean_run.rst``).
++1.9, FF +6.4, shift SS +139.7, FF +6.4 ps).
+
+The check was seen to fail on a bad input: with the SS clock transition
+of ``view_clocks.tcl`` set to 30 ps for core_clk, ``view_timing`` failed
+on the eight core_clk pin transitions (46.9 to 54.2 ps, more than 10 ps
+from 30).
+
+12. Run 10: the top on the new views
+====================================
+
+Run 10 is a development build of the top at commit dbcb6cb on the first
+clean run's partition (whose rebuild at that commit was byte-identical,
+Section 12.1), made while the clean run went on, to see the top's result
+ahead of it. Its sign-off passed every check but ``levels`` and
+``record``, which need the partition's own sign-off run, with +11.1 ps of
+setup and +0.5 ps of hold, and flat timing failed hold at FF:
+
+.. code-block:: text
+
+   flat_timing  func  FF hold  FAIL  worst -1.1 ps  tns -2.0 ps  failing 3
+     u_stream3/u_out_packer/dec_data[63] -> u_deskew/u_lane3/u_sram/u_macro
+     wdata_in[63]: arrival 309.7 ps, required 310.7 ps (50.0 ps SRAM hold)
+
+The views now read the partition's clock-to-output arcs as flat timing
+does, where the old tables had given these paths about 10 ps more, and
+the top's tree is balanced to the views' clock latency, which grew with
+the clock transition at the pins. The global route had left the SRAM data
+inputs at +10.2 ps, its 10 ps margin, and routing took about 10 ps of it
+(the SRAM clock reads later once extracted). The global route's hold
+margin is now 20 ps (commit 13ccec9), and run 10 was built again from its
+global route.
+
+The pin tables of ``flat_timing`` and ``view_timing`` also read each leaf
+pin's slack property, which at hold lay up to 21 ps away from the worst
+path through the pin (``u_stream3/sts_overflow`` in run 10: 192.3 ps
+against a path of 171.1 ps) and put that group 16.2 ps apart at FF. Both
+now take the worst path through each pin (into it, for a view's input).
+
+==========================================  ==============  ==============
+Figure                                      Run 10, margin  Run 10, margin
+                                            10 ps           20 ps
+==========================================  ==============  ==============
+Hold buffers at global route                20              343
+Sign-off setup / hold (``--only timing``)   +11.1 / +0.5    +10.0 / +4.7
+Flat timing, func FF                        -1.1 ps         +3.2 ps
+Flat timing, shift SS                       not run         +87.6 ps
+``view_timing``, widest at SS / FF          12.5 / 6.0 ps   12.1 / 6.2 ps
+==========================================  ==============  ==============
+
+The hold buffers on the scan paths took shift-mode setup from +139.7 to
++87.6 ps. The clean run at commit 13ccec9 builds this top again
+(``runs/clean_run_2.rst``).
+
+12.1 Repeatability of the partition
+-----------------------------------
+
+The clean run at commit dbcb6cb (stopped in the partition's final stage,
+when the top's result above was known) rebuilt the partition at eight
+threads from an empty folder. Its synthesis netlist and its floorplan,
+placement, global-route, route and ECO databases are byte-identical to
+those of the first clean run (``stream_signoff_06``). Its ``5_cts.odb``
+differed in its bytes, while the global-route database built from it was
+identical; in the clean run at commit 13ccec9 that database is identical
+to the first run's as well. What the byte difference holds was not
+looked into.
 
