@@ -82,3 +82,6 @@ top_route_09,2026-12-21,top,final,10.2,0.0,10.6,0,0,1635.5,10817,clean run's top
 own_clean_09,2026-12-21,both,own,1.9,0.0,6.4,,,,,own checks on the clean run: all pass but view_timing; flat timing func SS +1.9 / FF +6.4 / shift SS +139.7 / FF +6.4 ps; core_clk skew 74.7 ps and insertion 477.0 ps
 top_signoff_09,2026-12-21,top,signoff,8.8,0.0,10.6,,0,1635.5,10817,clean run's top (checkout 129bbf6): SIGNOFF PASS with 29 checks and its release run (d0716d9) with 30; IR 1.46%; 86.6 mW; mutants 93.3% / 95%; an earlier pair of runs clashed with a partition run and was run again
 handoff_09,2026-12-21,both,handoff,,,,,,,,make handoff and make check-views on the clean run's builds (d0716d9): PASS; SDC within 0.4 ps of the mode SDC; the top's SS model within 5.4 ps of flat timing on 12 port groups
+views_10,2026-12-21,both,views,,,,,,,,partition views rewritten at commit dbcb6cb on stream_signoff_06's database and timed on top run 9: view_timing passes in all four sessions (widest 13.4 ps SS and 5.2 ps FF; was up to 249 ps); signoff --only timing on run 9 +22.9 / +11.8 ps; a 1.0 derate on the view cell failed the sdc check and was dropped
+top_route_10a,2026-12-21,top,final,11.1,0.0,0.5,0,0,1653.1,,development top at dbcb6cb on the first clean run's partition: sign-off passed all but levels and record (no partition run); flat timing func FF -1.1 ps on partition dec_data into the SRAMs (global route hold margin 10 ps)
+top_route_10,2026-12-21,top,final,10.0,0.0,4.7,0,,,,run 10 again from global route with a 20 ps hold margin (commit 13ccec9): 343 hold buffers; signoff --only timing +10.0 / +4.7 ps; flat timing func FF +3.2 ps, shift SS +87.6 ps; view_timing widest 12.1 ps SS and 6.2 ps FF
