@@ -247,9 +247,10 @@ below.
        partitions, and buffers every partition input pin whose edge is over
        35 ps at placement and at global route.
      - Own checks ``flat_timing`` and ``view_timing`` in ``make signoff``:
-       flat timing at SS and FF in both modes, the views' slew bounds, and
-       the top timed through the views against flat timing by pin group
-       (``runs/top_backend.rst`` Section 11). In the clean run flat timing
-       passes in every mode and corner, every data input is within its
-       bound, and the views' agreement by pin group stays open
-       (``runs/clean_run.rst``, ``signoff/pending``).
+       flat timing at SS and FF in both modes, the views' slew bounds and
+       clock transitions, and the top timed through the views against flat
+       timing by pin group, within 2% of the period (``runs/top_backend.rst``
+       Sections 11 and 12). The views' clock-to-output tables, clock pins
+       and reset arcs were corrected so that the groups agree (Section
+       11.1). The results of the clean run at commit c602ccf are in
+       ``runs/clean_run_2.rst``.

@@ -18,8 +18,10 @@ Signals are routed on M2 to M7, and M8 and M9 carry the block's power
 mesh, which the chip feeds from bumps above it (Section 7).
 
 Every figure below names the run that made it. The layouts are the builds
-of the clean run (``runs/clean_run.rst``): partition ``stream_signoff_06``
-and top run 9 (``top_signoff_09``). Figures that rest on the
+of the clean run of release 1.1 (``runs/clean_run_2.rst``): partition
+``stream_signoff_07``, whose figures equal those of ``stream_signoff_06``,
+and top run 10 (``top_signoff_10``). Figures that name run 9 or
+``stream_signoff_06`` come from release 1.0 (``runs/clean_run.rst``). Figures that rest on the
 SRAM's typical-only Liberty are estimates (Section 9).
 
 2. Pins

@@ -85,3 +85,9 @@ handoff_09,2026-12-21,both,handoff,,,,,,,,make handoff and make check-views on t
 views_10,2026-12-21,both,views,,,,,,,,partition views rewritten at commit dbcb6cb on stream_signoff_06's database and timed on top run 9: view_timing passes in all four sessions (widest 13.4 ps SS and 5.2 ps FF; was up to 249 ps); signoff --only timing on run 9 +22.9 / +11.8 ps; a 1.0 derate on the view cell failed the sdc check and was dropped
 top_route_10a,2026-12-21,top,final,11.1,0.0,0.5,0,0,1653.1,,development top at dbcb6cb on the first clean run's partition: sign-off passed all but levels and record (no partition run); flat timing func FF -1.1 ps on partition dec_data into the SRAMs (global route hold margin 10 ps)
 top_route_10,2026-12-21,top,final,10.0,0.0,4.7,0,,,,run 10 again from global route with a 20 ps hold margin (commit 13ccec9): 343 hold buffers; signoff --only timing +10.0 / +4.7 ps; flat timing func FF +3.2 ps, shift SS +87.6 ps; view_timing widest 12.1 ps SS and 6.2 ps FF
+stream_route_07,2026-12-21,stream,final,1.9,0.0,6.4,0,0,3802.2,25562,clean run of release 1.1 (fresh clone of c602ccf on a newly laid machine): partition rebuilt at eight threads in 3 h 17 min with every recorded figure equal to stream_signoff_06; the ECO swapped one buffer to SLVT
+stream_signoff_07,2026-12-21,stream,signoff,1.9,0.0,6.4,,0,3802.2,25562,clean run of release 1.1 (c602ccf): SIGNOFF PASS with 27 checks (lock and goals among them) and its release run with 28; IR 0.21%; 5.76 mW; mutants 93.3% / 95%
+top_route_10c,2026-12-21,top,final,10.0,0.0,4.7,0,0,1676.8,11263,clean run of release 1.1 (c602ccf): run 10 built from synthesis on stream_route_07; stages to global route started by hand beside the partition's sign-off; no ECO swap
+top_signoff_10,2026-12-21,top,signoff,10.0,0.0,4.7,,0,1676.8,11263,clean run of release 1.1 (c602ccf): SIGNOFF PASS with 29 checks (lock levels and goals among them); IR 1.46%; 86.7 mW; mutants 93.3% / 95%; setup scan_in[10] into u_stream1; hold u_stream2 dec_data[63] into the lane-2 SRAM
+own_clean_10,2026-12-21,both,own,1.9,0.0,3.2,,,,,own checks on the clean run of release 1.1: all pass; flat timing func SS +1.9 / FF +3.2 / shift SS +87.6 / FF +3.2 ps; view_timing widest 12.1 ps SS and 6.2 ps FF; core_clk skew 63.6 ps and insertion 487.6 ps
+handoff_10,2026-12-21,both,handoff,,,,,,,,make handoff and make check-views on the clean run of release 1.1 (c602ccf): PASS; SDC within 0.4 ps of the mode SDC; the top's SS model within 5.3 ps of flat timing on 12 port groups

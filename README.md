@@ -9,21 +9,20 @@ register file. It is built in ASAP7 at a 1.152 GHz core clock as a top
 (`bbrx_top`) with four copies of one hardened stream partition
 (`bbrx_stream`) and six 128 x 64 SRAMs.
 
-![Top after detailed route and ECO (run 9): four partitions on the south edge, SRAMs and the top logic in the north band, cells coloured by unit](runs/top_route_09.png)
+![Top after detailed route and ECO (run 10, release 1.1): four partitions on the south edge, SRAMs and the top logic in the north band, cells coloured by unit](runs/top_route_10.png)
 
-Both levels pass the sign-off command on the builds of the clean run, a
-`make signoff` from a fresh clone with an empty build folder whose top was
-rebuilt from its global route by `make signoff-top` (`runs/clean_run.rst`):
-`signoff run signoff/bbrx_stream.toml` and `signoff run
-signoff/bbrx_top.toml` each end in **SIGNOFF PASS**, recorded with
-`--record` (runs `stream_signoff_06` and `top_signoff_09`, figures in
-`runs/signoff.csv`), and so do their `--release` runs. Every own
-check passes but `view_timing` (below). The RTL is that of commit 7777a2f,
-which fixed the elastic buffer's reset over a stopped rx_clk (design review
-V1); the builds are those of the flow at commit 03f54ff.
+Both levels pass the sign-off command on the builds of one `make signoff`
+from a fresh clone of commit c602ccf with an empty build folder, at eight
+threads (`runs/clean_run_2.rst`): `signoff run signoff/bbrx_stream.toml`
+and `signoff run signoff/bbrx_top.toml` each end in **SIGNOFF PASS**,
+recorded with `--record` (runs `stream_signoff_07` and `top_signoff_10`,
+figures in `runs/signoff.csv`), and so do their `--release` runs. Both
+levels meet their locked `die_area_um2` goals, every own check passes
+(`flat_timing` and `view_timing` among them), and `signoff/pending` is
+empty. The figures below are those of that run unless a row names another.
 
 The table gives the specification's targets against the figures of that
-run (`runs/clean_run.rst`, `runs/signoff.csv`). Figures that rest on the
+run (`runs/clean_run_2.rst`, `runs/signoff.csv`). Figures that rest on the
 SRAM's typical-only Liberty are estimates.
 
 | Target (specification) | Limit | Measured | Source |
@@ -32,23 +31,24 @@ SRAM's typical-only Liberty are estimates.
 | Decode latency, last coded bit to first information bit | <= 28 cycles | 15 cycles (R = 8) | own check `latency` |
 | Realignment skew between streams | 64 symbols | 67 symbols passed | bench `test=skew64` |
 | Elastic buffer at +-300 ppm | no overflow or underflow | none | bench runs |
-| Partition cells (planned) | about 24,000 | 22,887 synthesized, 25,562 placed and routed | `stream_signoff_06` |
-| Top cells of its own (planned) | about 14,000 | 9,392 synthesized, 10,817 placed and routed | `top_signoff_09` |
-| Partition setup, SS with OCV, func / shift | >= 0 ps | +1.9 / +196.1 ps (extracted) | `stream_signoff_06` |
-| Partition hold, FF | >= 0 ps | +6.4 ps | `stream_signoff_06` |
-| Top setup, SS with OCV, func / shift (estimate) | >= 0 ps | +8.8 / +139.7 ps | `top_signoff_09` |
-| Top hold, FF (estimate) | >= 0 ps | +10.6 ps | `top_signoff_09` |
-| Flat timing across the hierarchy, func SS / FF, shift SS / FF | >= 0 ps | +1.9 / +6.4 / +139.7 / +6.4 ps | own check `flat_timing` |
-| Slew, capacitance | Liberty's limits | none over, both levels | `stream_signoff_06`, `top_signoff_09` |
-| core_clk skew across the hierarchy / insertion from the top pin | 100 ps / 600 ps | 74.7 ps / 477.0 ps at SS | own check `clock_hierarchy` |
+| Partition cells (planned) | about 24,000 | 22,887 synthesized, 25,562 placed and routed | `stream_signoff_07` |
+| Top cells of its own (planned) | about 14,000 | 9,392 synthesized, 11,263 placed and routed | `top_signoff_10` |
+| Partition setup, SS with OCV, func / shift | >= 0 ps | +1.9 / +196.1 ps (extracted) | `stream_signoff_07` |
+| Partition hold, FF | >= 0 ps | +6.4 ps | `stream_signoff_07` |
+| Top setup, SS with OCV, func / shift (estimate) | >= 0 ps | +10.0 / +87.6 ps | `top_signoff_10` |
+| Top hold, FF (estimate) | >= 0 ps | +4.7 ps | `top_signoff_10` |
+| Flat timing across the hierarchy, func SS / FF, shift SS / FF | >= 0 ps | +1.9 / +3.2 / +87.6 / +3.2 ps | own check `flat_timing` |
+| Top through the partition's views against flat timing | within 2% of the period per pin group | widest 12.1 ps at SS and 6.2 ps at FF (bound 17.4 ps), every group within | own check `view_timing` |
+| Slew, capacitance | Liberty's limits | none over, both levels | `stream_signoff_07`, `top_signoff_10` |
+| core_clk skew across the hierarchy / insertion from the top pin | 100 ps / 600 ps | 63.6 ps / 487.6 ps at SS | own check `clock_hierarchy` |
 | rx_clk skew / insertion from the partition pin | 80 ps / 350 ps | 2.5 ps / 67.9 ps at SS | own check `clock_hierarchy` |
 | Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 37.8 ps / 216.1 ps (SS, extracted; each copy in the top 34.2 / 216.4 ps) | own check `gray_skew` |
 | SLVT share of cells | <= 35% | 10.5% (partition), 0.4% (top) | own checks `slvt_stream`, `slvt_top` |
 | Starting utilization, partition / top logic | 52% / 54% | 51.2% / 53.8% | own checks `floorplan_stream`, `floorplan_top` |
-| Static IR drop, partition / top | 1.0% / 1.5% | 0.21% / 1.46% (fed from the assumed bumps) | `stream_signoff_06`, `top_signoff_09` |
-| DRC, LVS, routing | clean | clean at both levels (0 judged DRC markers, no open or short) | `stream_signoff_06`, `top_signoff_09` |
-| Coverage, lines and branches | >= 90% | 99.2% / 98.9% (partition), 99.3% / 99.0% (top) | `stream_signoff_06`, `top_signoff_09` |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition, with its extra bench), 93.3% / 95% (top) | `stream_signoff_06`, `top_signoff_09` |
+| Static IR drop, partition / top | 1.0% / 1.5% | 0.21% / 1.46% (fed from the assumed bumps) | `stream_signoff_07`, `top_signoff_10` |
+| DRC, LVS, routing | clean | clean at both levels (0 judged DRC markers, no open or short) | `stream_signoff_07`, `top_signoff_10` |
+| Coverage, lines and branches | >= 90% | 99.2% / 98.9% (partition), 99.3% / 99.0% (top) | `stream_signoff_07`, `top_signoff_10` |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition, with its extra bench), 93.3% / 95% (top) | `stream_signoff_07`, `top_signoff_10` |
 
 Outlines, equal to the locked `die_area_um2` goals: partition 67.392 x
 96.768 um (6,521.4 um2), top 311.040 x 155.520 um (48,373 um2), partitions
@@ -66,22 +66,17 @@ through an ECO stage on the routed database to GDS, scan with its shift
 simulation at both levels, the hand-off views of both levels (`make
 handoff`: GDS, LEF, Liberty at SS, TT and FF with on-chip variation,
 netlists with and without physical cells, SPEF, stand-alone SDC by mode)
-with their check, the integration notes (`doc/integration.rst`), the full
-sign-off runs and release runs of both levels, every own check but
-`view_timing`, and CI.
+with their check, the top timed through the partition's views within 2% of
+the period of flat timing on every pin group, the integration notes
+(`doc/integration.rst`), the full sign-off runs and release runs of both
+levels, every own check, and CI.
 
-Open, the one row of `signoff/pending`:
-
-- The top timed through the partition's views does not agree with flat
-  timing to 2% of the period on every pin group (own check `view_timing`).
-  The views are pessimistic on most groups and optimistic on
-  `phy_phase_req`, the resets and, in shift mode, `sig_*` hold, each with
-  at least 55 ps of flat slack. Flat timing passes at SS and FF in both
-  modes and stands for these paths (`runs/top_backend.rst`, Section 11.1).
+Open: nothing in `signoff/pending`, which is empty.
 
 Noticed and not changed: with rx_clkN stopped across a core reset, PHASE
 reads busy for stream N until the clock returns, and a PHASE write
-meanwhile is ignored; the specification does not define this case
+meanwhile is ignored. The specification (Section 4.8) and the interface
+state this from a reading of the RTL; no bench case drives it
 (`runs/coverage.rst`, Section 7.7).
 
 ## Known limitations
@@ -100,46 +95,49 @@ meanwhile is ignored; the specification does not define this case
   empty abstracts.
 - The top's IR drop assumes a bump grid on M9 (columns every 41.472 um,
   rows every 20.736 um for each net), given in `doc/integration.rst`.
-- The partition's views are not accurate to 2% of the period on every pin
-  group against flat timing (`view_timing` above). Flat timing passes and
-  stands for these paths.
+- The partition's views take the clock transitions that the top's tree
+  delivers at the partition's clock pins (`flow/stream/view_clocks.tcl`,
+  from the tree of top run 9). A top with another tree must deliver them
+  within 10 ps; `view_timing` fails when it does not.
 - Mutant survivors: stream mutants 19, 31 and 96 (19 was numbered 20 before
   the elastic buffer fix) and top mutant 27 are
   proved equivalent by `make mutant-proofs`; top mutant 13 only while
   rx_clk runs; top mutant 101 is caught by `make counter-carry`, a
   65,536-frame bench too long for the sign-off bench (`runs/coverage.rst`,
-  Section 7).
+  Section 7). Neither target is part of `make signoff` or CI; both passed
+  on commit c602ccf (`runs/clean_run_2.rst`, Section 5).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is tagged `v1.0`. Its builds are those of the clean run
-(`runs/clean_run.rst`): `make signoff` started at 01:14 UTC on a fresh clone
-of commit eb956c4 with an empty build folder at eight threads, built and
-signed off the partition, and was stopped in the sign-off of its first top
-(run 8, one slew pin over); the top was then rebuilt from its global route
-by `make signoff-top` at commit 03f54ff. The clone's checkout moved forward
-during the run, and no move changed an input of a stage that had already
-run. The tagged commit holds the flow of commit d0716d9, the record that the
-sign-off runs wrote (`runs/signoff.csv`) and the documents.
+Release 1.1 is tagged `v1.1`. Its builds are those of the clean run of
+`runs/clean_run_2.rst`: `make signoff` started at 11:46 UTC on a fresh
+clone of commit c602ccf with an empty build folder at eight threads, on a
+newly laid machine, and ran to its end without a move of its checkout in
+6 h 02 min. The top's stages to global route were started by hand with the
+same command beside the partition's sign-off to save time, and `make
+signoff` found them up to date (`runs/clean_run_2.rst`, Section 3). The
+tagged commit holds the record that the sign-off runs wrote
+(`runs/signoff.csv`) and the documents; its build inputs are those of
+commit c602ccf.
 
 The table below gives the runs of the release and their verdicts.
 
 | Run | Commit of the checkout | Verdict |
 |---|---|---|
-| `signoff run signoff/bbrx_stream.toml --record` (`stream_signoff_06`) | 778c45b | SIGNOFF PASS, 27 checks |
-| `signoff run signoff/bbrx_stream.toml --release` | 778c45b | SIGNOFF PASS, 28 checks |
-| `signoff run signoff/bbrx_top.toml --record` (`top_signoff_09`) | 129bbf6 | SIGNOFF PASS, 29 checks |
-| `signoff run signoff/bbrx_top.toml --release` | d0716d9 | SIGNOFF PASS, 30 checks |
-| `make handoff`, `make check-views` | d0716d9 | PASS, PASS |
-| Own checks | 03f54ff to 778c45b | all PASS but `view_timing` |
+| `signoff run signoff/bbrx_stream.toml --record` (`stream_signoff_07`) | c602ccf | SIGNOFF PASS, 27 checks |
+| `signoff run signoff/bbrx_stream.toml --release` | c602ccf | SIGNOFF PASS, 28 checks |
+| `signoff run signoff/bbrx_top.toml --record` (`top_signoff_10`) | c602ccf | SIGNOFF PASS, 29 checks |
+| `signoff run signoff/bbrx_top.toml --release` | c602ccf | SIGNOFF PASS, 30 checks |
+| `make handoff`, `make check-views` | c602ccf | PASS, PASS |
+| Own checks | c602ccf | all PASS |
 
-The clean run took 3 h 04 min up to the stop (the partition 2 h 13 min of
-it) and 1 h 32 min for the top's part, on a machine shared with other work,
-and the reruns of the top's sign-off and release runs after a clash between
-two sign-off runs about 40 min more (`runs/clean_run.rst`, Section 3).
-`.ci/run` passed on a clean clone of the tagged commit in 1,077 s (18 min)
-on an otherwise idle machine, and on one of commit 9c61638 in 1,317 s beside
-the clean run at the lowest priority.
+`.ci/run` passed on a clean clone of commit c602ccf in 1,598 s (27 min)
+beside the clean run at the lowest priority, on the clean run's machine, and on one of
+commit 13ccec9 in 1,127 s beside an earlier clean run on the machine
+before it.
+
+Release 1.0 (tag `v1.0`, `runs/clean_run.rst`) signed off both levels with
+`view_timing` open in `signoff/pending`.
 
 ## Tools
 
@@ -171,7 +169,9 @@ hierarchy, flat timing, and the top timed through the partition's views
 against flat timing. Each step's verdict is a line of
 `build/own/summary.txt`. `make signoff-top` runs the top's part alone on a
 partition that it has built. From an empty build folder the partition takes
-about two hours and the top about one, most of it in the detailed routes.
+two to three and a half hours and the top one to two, most of it in the
+detailed routes, by the machine (`runs/clean_run.rst`,
+`runs/clean_run_2.rst`).
 
 ## Layout
 
