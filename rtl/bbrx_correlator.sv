@@ -9,6 +9,7 @@ module bbrx_correlator
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
+  input  logic       flush,
   input  logic [1:0] preamble_sel,
   input  logic [6:0] threshold,
   input  logic       raw_valid,
@@ -73,9 +74,11 @@ module bbrx_correlator
     history[1] <= window[1][66:4];
   end
 
-  // No match is reported until 16 groups have filled the history
+  // No match is reported until 16 groups have filled the history. While the
+  // rx side is in reset (flush) the history counts as empty, so that no
+  // symbol received before an rx reset takes part in a match after it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       history_count <= 5'd0;
     end else if (raw_valid && !history_full) begin
       history_count <= history_count + 5'd1;
@@ -153,7 +156,7 @@ module bbrx_correlator
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       part_valid  <= 1'b0;
       total_valid <= 1'b0;
       match_valid <= 1'b0;

@@ -132,6 +132,7 @@ module bbrx_frame_sync
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
+    .flush          (wr_in_reset),
     .preamble_sel   (ctl_preamble_sel),
     .threshold      (ctl_threshold),
     .raw_valid      (raw_valid),
