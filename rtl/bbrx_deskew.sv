@@ -10,6 +10,7 @@ module bbrx_deskew (
 
   input  logic [3:0]       ctrl_mask,
   output logic [3:0]       active_mask,
+  output logic [3:0]       sync_enable,
   output logic [2:0]       num_streams,
   output logic [3:0][1:0]  position,
   output logic             idle,
@@ -240,8 +241,11 @@ module bbrx_deskew (
                     && (!(reported_next[1] && reported_next[3]) || word_equal[4])
                     && (!(reported_next[2] && reported_next[3]) || word_equal[5]);
 
-  // Room for the frame: merge slot, output FIFO word and end entry, marks
-  assign room       = pending_free && fifo_can_reserve && ((mark_room | ~reported_next) == 4'hF);
+  // Room for the frame: merge slot, output FIFO word and end entry, marks.
+  // No frame is accepted in the cycle in which the last one reserves,
+  // because the registered room flags do not count that reservation yet.
+  assign room       = pending_free && fifo_can_reserve && !decision_accept
+                   && ((mark_room | ~reported_next) == 4'hF);
   assign accept_now = decide && complete && words_match && room;
 
   always_comb begin
@@ -321,6 +325,16 @@ module bbrx_deskew (
       position[1] <= 2'(ctrl_mask[0]);
       position[2] <= 2'(ctrl_mask[0]) + 2'(ctrl_mask[1]);
       position[3] <= 2'(ctrl_mask[0]) + 2'(ctrl_mask[1]) + 2'(ctrl_mask[2]);
+    end
+  end
+
+  // While a mask change waits, no stream starts a new frame, so that the
+  // frames in progress end and the change takes effect
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sync_enable <= 4'd0;
+    end else begin
+      sync_enable <= (ctrl_mask == active_mask) ? active_mask : 4'd0;
     end
   end
 

@@ -67,9 +67,11 @@ module bbrx_payload_fifo (
   end
 
   // Both flags are registered, which takes the counter's compare off the
-  // merge's turn path. They are judged one cycle early with two words of
-  // margin, because a reservation and an allocation can both land in that
-  // cycle, so the FIFO fills to 254 words before a frame is cut.
+  // merge's turn path. They are judged one cycle early. The space flag keeps
+  // two words of margin, because a reservation and an allocation can both
+  // land in that cycle, so the FIFO fills to 254 words before a frame is
+  // cut. The reservation flag counts this cycle's reservation, which the
+  // counters take only at the next edge, so all four end entries are used.
   logic [8:0] free_now;
 
   assign free_now = free_words - {8'd0, alloc_late};
@@ -80,7 +82,8 @@ module bbrx_payload_fifo (
       can_reserve <= 1'b1;
     end else begin
       space       <= (free_now > 9'd2);
-      can_reserve <= (free_now > 9'd3) && (end_used < 3'd3);
+      can_reserve <= (free_now > 9'd3 + {8'd0, reserve})
+                  && ((end_used + {2'd0, reserve}) < 3'd4);
     end
   end
 

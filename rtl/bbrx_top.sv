@@ -76,6 +76,7 @@ module bbrx_top (
   // ------------------------------------------------------------------------
 
   logic [3:0]       active_mask;
+  logic [3:0]       sync_enable;
   logic [2:0]       num_streams;
   logic [3:0][1:0]  position;
   logic [6:0]       cfg_threshold;
@@ -109,7 +110,7 @@ module bbrx_top (
     .scan_en          (scan_en),
     .scan_in          (scan_in[0+:8]),
     .scan_out         (scan_out[0+:8]),
-    .cfg_enable       (active_mask[0]),
+    .cfg_enable       (sync_enable[0]),
     .cfg_preamble_sel (cfg_preamble_sel[0+:2]),
     .cfg_threshold    (cfg_threshold),
     .cfg_iter_limit   (cfg_iter_limit),
@@ -144,7 +145,7 @@ module bbrx_top (
     .scan_en          (scan_en),
     .scan_in          (scan_in[8+:8]),
     .scan_out         (scan_out[8+:8]),
-    .cfg_enable       (active_mask[1]),
+    .cfg_enable       (sync_enable[1]),
     .cfg_preamble_sel (cfg_preamble_sel[2+:2]),
     .cfg_threshold    (cfg_threshold),
     .cfg_iter_limit   (cfg_iter_limit),
@@ -179,7 +180,7 @@ module bbrx_top (
     .scan_en          (scan_en),
     .scan_in          (scan_in[16+:8]),
     .scan_out         (scan_out[16+:8]),
-    .cfg_enable       (active_mask[2]),
+    .cfg_enable       (sync_enable[2]),
     .cfg_preamble_sel (cfg_preamble_sel[4+:2]),
     .cfg_threshold    (cfg_threshold),
     .cfg_iter_limit   (cfg_iter_limit),
@@ -214,7 +215,7 @@ module bbrx_top (
     .scan_en          (scan_en),
     .scan_in          (scan_in[24+:8]),
     .scan_out         (scan_out[24+:8]),
-    .cfg_enable       (active_mask[3]),
+    .cfg_enable       (sync_enable[3]),
     .cfg_preamble_sel (cfg_preamble_sel[6+:2]),
     .cfg_threshold    (cfg_threshold),
     .cfg_iter_limit   (cfg_iter_limit),
@@ -265,6 +266,7 @@ module bbrx_top (
     .scan_en          (scan_en),
     .ctrl_mask        (ctrl_mask),
     .active_mask      (active_mask),
+    .sync_enable      (sync_enable),
     .num_streams      (num_streams),
     .position         (position),
     .idle             (merge_idle),
