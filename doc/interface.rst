@@ -141,7 +141,10 @@ Offset   Name             Access  Fields                                        
 
 A write of PHASE with code 00 or 11 is ignored. Counters wrap. IRQ_STATUS
 bit 0 is set for every frame closed with ``tlast``, with or without error
-bits, while FRAMES_OK counts only frames without one. IRQ_STATUS and the
+bits, while FRAMES_OK counts only frames without one. IRQ_STATUS bits 0, 2
+and 3, FRAMES_OK, CRC_ERRORS and FRAME_ERRORS count a frame when its
+``tlast`` transfer leaves on AXI4-Stream. Bit 1 and FRAMES_DROPPED count it
+when it is dropped. IRQ_STATUS and the
 counters are in the core clock domain and are cleared only by
 ``core_rst_n``; an APB reset alone leaves them. An access starts
 on ``apb_psel`` (``apb_penable`` is not used for decoding) and
@@ -163,7 +166,11 @@ an event sets the same bit                  write.
 APB read of a counter in the cycle it       The read returns the value before or after the
 counts                                      increment; either order is allowed.
 CTRL written while a frame is in progress   The merge and the partitions keep the old mask
-                                            until the frame ends.
+                                            until the frames in progress have ended.
+                                            Meanwhile no stream starts a new frame, and the
+                                            new mask is in force at most 1,000 core cycles
+                                            after the last burst of those frames has been
+                                            received (specification Section 5.1).
 THRESHOLD, PREAMBLE_SEL or ITER_LIMIT       Partitions in search use the new value at once. A
 written during a frame                      frame in progress keeps the iteration limit
                                             sampled at its sync.
@@ -194,7 +201,11 @@ rx_clkN stops during a frame (the PHY has   Stream N ends its frame with an abor
 lost lock)                                  64 core cycles without a group. The AXI4-Stream
                                             frame is closed with a tkeep 0, tlast transfer
                                             with the frame-error bit. The samples of the
-                                            stopped cycles are lost. When the clock returns,
+                                            stopped cycles are lost, and the group taken at
+                                            the last rising edge before the stop reaches
+                                            frame sync only when the clock runs again, so
+                                            the PHY must give one more rising edge after the
+                                            last group of a burst. When the clock returns,
                                             the next frame is delivered intact.
 rx_rstN_n asserted while rx_clkN is         Acts when rx_clkN runs again, then as rx_rstN_n
 stopped                                     alone. A pulse that ends before the clock returns
@@ -207,9 +218,11 @@ core_rst_n while an rx_clkN is stopped      As core_rst_n alone. A frame whose c
                                             stream N leaves the block, STATUS shows no
                                             overflow or underflow of stream N, and the next
                                             frame is delivered intact (specification
-                                            Section 4.8, design review V1). PHASE can
-                                            read stream N busy until rx_clkN runs again,
-                                            and a PHASE write for it meanwhile is ignored.
+                                            Section 4.8, design review V1). If stream N's
+                                            rx side last acknowledged at the odd phase
+                                            (after an odd number of requests), PHASE reads
+                                            stream N busy until rx_clkN runs again, and a
+                                            PHASE write for it meanwhile is ignored.
 PHASE written while rx_clkN is stopped      Stream N reads busy until rx_clkN runs again;
                                             the request is then sent, and further writes
                                             meanwhile are ignored.

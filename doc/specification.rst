@@ -314,7 +314,8 @@ separately for the first and the second bit of each dibit (the two axes).
 A correlation counts agreements minus disagreements (-64 to 64). A sync is
 found at the first lane, lowest first, at which both correlations have a
 magnitude of at least ``cfg_threshold``. The signs give the rotation:
-(+, +) is 0, (+, -) is 1, (-, -) is 2 and (-, +) is 3.
+(+, +) is 0, (+, -) is 1, (-, -) is 2 and (-, +) is 3. A correlation of 0
+counts as positive.
 
 The symbol after the sync word is the first symbol of the signaling field.
 From that symbol on, frame sync regroups the symbols so that each aligned
@@ -332,14 +333,17 @@ then owes no end mark for it.
 The configuration that a frame uses (iteration limit, number of enabled
 streams and position) is sampled when its sync is found. The threshold and
 the preamble select act in the search state. A stream with ``cfg_enable`` at
-0 stays in the search state and finds no sync. After a frame, the search
-starts again with the window that ends at the first symbol after the last
-symbol of the payload. After an invalid signaling word, whose check takes
-four cycles, the search skips the four groups received after the group that
-holds the last symbol of the signaling field and starts again with the
+0 stays in the search state and finds no sync. The correlator sees every
+symbol detected with rotation 0, those of a frame included. After a frame,
+the search starts again with the window that ends at the first symbol after
+the last symbol of the payload. After an invalid signaling word, whose check
+takes four cycles, the search skips the four groups received after the group
+that holds the last symbol of the signaling field and starts again with the
 windows that end in the next group. After an abort it starts again with the
-next group received, and after a core reset with the windows that end in the
-17th group received.
+next group received. After a core reset, and after an rx reset, it starts
+again with the windows that end in the 17th group received once frame sync
+sees the rx side out of reset, so no symbol received before an rx reset
+takes part in a sync after it.
 
 4.4 Payload, decoding and words
 -------------------------------
@@ -434,7 +438,9 @@ request in flight and acknowledges it.
 
 ``rx_clk`` is recovered by the PHY and stops while the PHY has lost lock.
 The samples of the cycles in which it is stopped are lost, and the partition
-sees only that no group arrives. Every reset of the partition is synchronous
+sees only that no group arrives. The group taken at the last rising edge
+before a stop reaches frame sync only when the clock runs again, so the PHY
+must give one more rising edge after the last group of a burst. Every reset of the partition is synchronous
 behind its synchronizer, so a reset acts on the rx side only while
 ``rx_clk`` runs. The PHY must therefore hold ``rx_rst_n`` asserted until
 ``rx_clk`` has run for at least three cycles. A reset pulse that starts and
@@ -503,7 +509,16 @@ margin.
 The enable mask that the merge and the partitions use is taken only while no
 window is open, no stream owes an end mark, the merge is idle and no
 partition reports ``sts_lock``. The number of enabled streams N and each
-stream's position p are derived from it in the top.
+stream's position p are derived from it in the top. While a new mask waits,
+every partition's ``cfg_enable`` is held at 0, so no stream takes a sync
+from the second core cycle after the core side takes the CTRL write until
+the new mask is in force, and bursts whose sync words end meanwhile are not
+received. The frames begun before then end, and the new mask is in force at
+most 1,000 core cycles after the last of their bursts has been received: the
+last codeword's decoding (under 40 cycles), the merge's timeout (320 cycles)
+and the drain of the deskew buffers (at most 512 words) fit in that time.
+The longest wait is thus one frame time (about 152 us for L = 65,535 at rate
+1/2 on one stream) plus those 1,000 cycles.
 
 5.2 Merge
 ---------
@@ -520,7 +535,10 @@ word for 320 core cycles. The timeout exceeds one codeword period (112 cycles),
 the decoder's spread (24 cycles) and the realignment window (64 cycles). Each
 stream's remaining words of that frame are then discarded up to its own end
 mark. Words that a stream delivers before its frame is accepted are lost, and
-the frame is closed with the frame-error bit. A conforming partition never
+the frame is closed with the frame-error bit. A word that finds its stream's
+deskew buffer full is dropped with the stream's later words of that frame,
+and its end mark becomes an abort mark, so the merge closes the frame early
+there. A conforming partition never
 does this, because acceptance comes within about 66 cycles of its signaling
 pulse and its first word more than 112 cycles after it.
 

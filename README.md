@@ -73,11 +73,9 @@ levels, every own check, and CI.
 
 Open: nothing in `signoff/pending`, which is empty.
 
-Noticed and not changed: with rx_clkN stopped across a core reset, PHASE
-reads busy for stream N until the clock returns, and a PHASE write
-meanwhile is ignored. The specification (Section 4.8) and the interface
-state this from a reading of the RTL; no bench case drives it
-(`runs/coverage.rst`, Section 7.7).
+Noticed and not changed: the PHASE handshake with rx_clkN stopped across a
+core reset (specification Section 4.8) is stated from a reading of the RTL;
+no bench case drives it (`runs/coverage.rst`, Section 7.7).
 
 ## Known limitations
 
@@ -87,8 +85,11 @@ state this from a reading of the RTL; no bench case drives it
 - While rx_clkN is stopped, stream N receives nothing. A stop of fewer than
   64 core cycles is not detected, and its frame is built from misplaced
   bits that only the decoder and the CRC can flag; a longer stop aborts the
-  frame. An rx reset pulse that begins and ends while the clock is stopped
-  is not seen (specification, Section 4.8).
+  frame. The group taken at the last rising edge before a stop reaches
+  frame sync only when the clock runs again, so the PHY must give one more
+  rising edge after the last group of a burst. An rx reset pulse that
+  begins and ends while the clock is stopped is not seen (specification,
+  Section 4.8).
 - The SRAM is a register-file model with a typical Liberty view only, and
   no layout. Every top-level timing figure through it, and the top's
   Liberty views, are estimates, and the SRAM cells of the top's GDS are
