@@ -20,6 +20,10 @@ TAIL_SYMBOLS = 64
 # Base rows per decoder layer, the RTL package's DEC_ROWS
 ROWS_PER_LAYER = 8
 
+# rx resets in a sync word: rx_clk cycles before the line that ends the sync
+# word, cycles held, and the gap in symbols after the short frame behind it
+SYNC_RESETS = ((2, 4, 203), (3, 5, 201), (5, 7, 400))
+
 # Error patterns found by a search on the all-zero codeword. The decoder's
 # path depends only on the error pattern, so they hold for any codeword.
 LAST_ITERATION_HALF = (28, 81, 122, 135, 179, 196, 263, 281, 296, 328, 395, 405, 415)
@@ -41,7 +45,10 @@ class FrameSpec:
     # training, the preamble taking the place of the analog training
     false_start: dict = field(default_factory=dict)
     random_errors: int = 0          # up to this many correctable errors per codeword
-    expect: str = "ok"              # ok, crc, fail, drop
+    # stream -> (rx_clk cycles before the line that ends the sync word, cycles
+    # held) of an rx reset that the testbench applies, so the burst is lost
+    rx_reset: dict = field(default_factory=dict)
+    expect: str = "ok"              # ok, crc, fail, drop, lost
     note: str = ""
 
 
@@ -140,6 +147,9 @@ def build_case(spec, seed):
     lines = {}
     layout = {s: [] for s in enabled}
     lone_ends = {s: [] for s in enabled}
+    lost_ends = {s: [] for s in enabled}
+    placed = []
+    resets = []
     for s in enabled:
         pieces = [rng.integers(0, 4, spec.lead[s])]
         position = spec.lead[s]
@@ -150,8 +160,14 @@ def build_case(spec, seed):
             if gap is not None:
                 lone_ends[s].append(target + analog - gap - 1)
                 layout[s].append(lone_ends[s][-1])
+            sync_end = target + analog + phy.TRAINING_LENGTH - 1
             if gap is None or spec.frames[f].expect != "drop":
-                layout[s].append(target + analog + phy.TRAINING_LENGTH - 1)
+                layout[s].append(sync_end)
+            if s in spec.frames[f].rx_reset:
+                before, held = spec.frames[f].rx_reset[s]
+                lost_ends[s].append(sync_end)
+                resets.append((s, sync_end // 4 - before, sync_end // 4 - before + held))
+            placed.append((s, target, sync_end, target + len(deltas)))
             pieces.append(deltas)
             position = target + len(deltas)
         total = position + TAIL_SYMBOLS
@@ -171,7 +187,8 @@ def build_case(spec, seed):
     for p, s in enumerate(enabled):
         results[s] = receiver.receive(lines[s], sequences[s], spec.threshold, spec.iteration_limit,
                                       count, p, ROWS_PER_LAYER)
-    outcome = merge.merge(results, enabled)
+    kept = {s: [fr for fr in results[s] if fr.sync_end not in lost_ends[s]] for s in enabled}
+    outcome = merge.merge(kept, enabled)
 
     # checks against the transmitted frames
     for s in enabled:
@@ -184,11 +201,12 @@ def build_case(spec, seed):
             if fr.sync_end in lone_ends[s] and fr.valid:
                 raise AssertionError("%s: stream %d lone preamble at %d gave a valid word" % (
                     spec.name, s, fr.sync_end))
-    expected = [(f, fs) for f, fs in enumerate(spec.frames) if fs.expect != "drop"]
+    expected = [(f, fs) for f, fs in enumerate(spec.frames) if fs.expect not in ("drop", "lost")]
     if len(expected) != len(outcome.delivered):
         raise AssertionError("%s: %d frames delivered, %d expected" % (
             spec.name, len(outcome.delivered), len(expected)))
-    if len(spec.frames) - len(expected) != len(outcome.dropped):
+    lost = sum(fs.expect == "lost" for fs in spec.frames)
+    if len(spec.frames) - len(expected) - lost != len(outcome.dropped):
         raise AssertionError("%s: drops differ" % spec.name)
     for (f, fs), (length, user, payload) in zip(expected, outcome.delivered):
         if fs.expect in ("ok", "crc") and payload != frames[f]:
@@ -199,11 +217,11 @@ def build_case(spec, seed):
         if user & want != want or (fs.expect != "fail" and user != want):
             raise AssertionError("%s: frame %d tuser %d" % (spec.name, f, user))
 
-    write_case(spec, lines, outcome, results, enabled, injected, frames)
+    write_case(spec, lines, outcome, results, enabled, injected, frames, placed, resets)
     return outcome
 
 
-def write_case(spec, lines, outcome, results, enabled, injected, frames):
+def write_case(spec, lines, outcome, results, enabled, injected, frames, placed, resets):
     folder = os.path.join(CASES_DIR, spec.name)
     if os.path.isdir(folder):
         shutil.rmtree(folder)
@@ -219,6 +237,7 @@ def write_case(spec, lines, outcome, results, enabled, injected, frames):
             handle.write(transfer.hex() + "\n")
     write_hex(os.path.join(folder, "count.hex"), [len(outcome.transfers), len(outcome.frame_starts)], 4)
     write_hex(os.path.join(folder, "frames.hex"), outcome.frame_starts, 4)
+    write_layout(folder, placed, resets)
 
     count = len(enabled)
     text = ["Case %s" % spec.name, "", spec.description, ""]
@@ -264,8 +283,128 @@ def write_case(spec, lines, outcome, results, enabled, injected, frames):
         text.append("  first transfer %d, L = %d, tuser %d%d" % (start, length, user >> 1, user & 1))
     for line, reason in outcome.dropped:
         text.append("  dropped at line %d: %s" % (line, reason))
+    text += layout_notes(resets)
     with open(os.path.join(folder, "notes.txt"), "w") as handle:
         handle.write("\n".join(text) + "\n")
+
+
+def write_layout(folder, placed, resets):
+    """bursts.hex and rx_resets.hex, each led by its entry count."""
+    bursts = [len(placed)]
+    for entry in sorted(placed):
+        bursts += list(entry)
+    write_hex(os.path.join(folder, "bursts.hex"), bursts, 8)
+    entries = [len(resets)]
+    for entry in resets:
+        entries += list(entry)
+    write_hex(os.path.join(folder, "rx_resets.hex"), entries, 8)
+
+
+def layout_notes(resets):
+    text = ["",
+            "bursts.hex: the count, then stream, first symbol, last sync-word symbol and the symbol after",
+            "the burst, for every burst in stream order. rx_resets.hex: the count, then stream, line at",
+            "which rx_rst_n is asserted and line at which it is released."]
+    for s, on, off in resets:
+        text.append("  rx reset of stream %d from line %d to line %d" % (s, on, off))
+    return text
+
+
+# --------------------------------------------------------------------------
+# Mask change case
+# --------------------------------------------------------------------------
+
+def build_mask_change_case(name, seed):
+    """Streams 0 and 1 in frames in turn, and stream 0 going over to one stream.
+
+    Every burst has six codewords at rate 3/4, so all are one length. Stream
+    1's bursts start half a burst after stream 0's, and one stream is always
+    past its sync word. The first burst of each stream carries its share of
+    a frame striped over both, and stream 1's second burst its share of
+    another; each is alone in its window. Stream 0's second and third bursts
+    carry frames striped for stream 0 alone, the third after a gap.
+    """
+    rng = np.random.default_rng(seed)
+    rate = "3/4"
+    analog = 64
+    lead = 97
+    shared_length = 700
+    single_length = 350
+    late_gap = 100
+    sequences = {0: 0, 1: 1}
+    phases = {s: int(rng.integers(4)) for s in range(4)}
+
+    burst = analog + phy.TRAINING_LENGTH + phy.SIGNALING_LENGTH + 6 * phy.CODEWORD_SYMBOLS
+    both = [phy.make_frame(shared_length, rng) for _ in range(2)]
+    single = [phy.make_frame(single_length, rng) for _ in range(2)]
+    plan = {0: [(0, phy.stripe(both[0], [0, 1])[0], shared_length),
+                (burst, phy.frame_words(single[0]), single_length),
+                (2 * burst + late_gap, phy.frame_words(single[1]), single_length)],
+            1: [(burst // 2, phy.stripe(both[0], [0, 1])[1], shared_length),
+                (burst + burst // 2, phy.stripe(both[1], [0, 1])[1], shared_length)]}
+
+    total = lead + 3 * burst + late_gap + TAIL_SYMBOLS
+    total += -total % 4
+    lines = {}
+    placed = []
+    for s, bursts in plan.items():
+        deltas = rng.integers(0, 4, total)
+        for start, words, length in bursts:
+            codewords = phy.payload_codewords(words, rate)
+            if len(codewords) != 6:
+                raise AssertionError("%s: burst of %d codewords" % (name, len(codewords)))
+            body = phy.burst_deltas(sequences[s], phy.signaling_word(length, rate), codewords, analog)
+            deltas[lead + start:lead + start + burst] = body
+            placed.append((s, lead + start, lead + start + analog + phy.TRAINING_LENGTH - 1,
+                           lead + start + burst))
+        lines[s] = phy.to_phy_lines(phy.modulate(deltas, 0, phases[s]))
+    for s in (2, 3):
+        lines[s] = rng.integers(0, 256, total // 4)
+
+    # Under mask 0x3 each stream finds its first burst; only stream 0's last
+    # burst is received under the new mask
+    for s in (0, 1):
+        ends = [entry[2] for entry in placed if entry[0] == s]
+        found = receiver.receive(lines[s], sequences[s], 48, 12, 2, s, ROWS_PER_LAYER)
+        if not found or found[0].sync_end != ends[0] or not found[0].valid:
+            raise AssertionError("%s: stream %d misses its first burst" % (name, s))
+    ends = [entry[2] for entry in placed if entry[0] == 0]
+    found = [fr for fr in receiver.receive(lines[0], sequences[0], 48, 12, 1, 0, ROWS_PER_LAYER)
+             if fr.sync_end == ends[2]]
+    outcome = merge.merge({0: found}, [0])
+    if len(outcome.delivered) != 1 or outcome.delivered[0] != (single_length, 0, single[1]):
+        raise AssertionError("%s: stream 0's last frame is not delivered intact" % name)
+
+    folder = os.path.join(CASES_DIR, name)
+    if os.path.isdir(folder):
+        shutil.rmtree(folder)
+    os.makedirs(folder)
+    write_hex(os.path.join(folder, "cfg.hex"), [0x3, 0xE4, 48, 12], 2)
+    write_hex(os.path.join(folder, "len.hex"), [len(lines[s]) for s in range(4)], 4)
+    for s in range(4):
+        write_hex(os.path.join(folder, "phy%d.hex" % s), lines[s], 2)
+    with open(os.path.join(folder, "axis.hex"), "w") as handle:
+        handle.write(GENERATOR + "\n")
+        for transfer in outcome.transfers:
+            handle.write(transfer.hex() + "\n")
+    write_hex(os.path.join(folder, "count.hex"), [len(outcome.transfers), len(outcome.frame_starts)], 4)
+    write_hex(os.path.join(folder, "frames.hex"), outcome.frame_starts, 4)
+    write_layout(folder, placed, [])
+
+    text = ["Case %s" % name, "", " ".join(build_mask_change_case.__doc__.split()), "",
+            "Rate 3/4, enable mask 0x3 (N = 2), PREAMBLE_SEL 0xe4, threshold 48, iteration limit 12,"
+            " analog training %d symbols, bursts of %d symbols, lead-in %d symbols." % (analog, burst, lead),
+            "Frames striped over both streams are %d bytes and those for stream 0 alone %d bytes."
+            % (shared_length, single_length), ""]
+    for s, first, sync_end, after in sorted(placed):
+        text.append("  stream %d: burst from symbol %d, sync-word ends at %d, next symbol %d" % (
+            s, first, sync_end, after))
+    text += ["", "Expected output, once the mask is 0x1: stream 0's last frame, %d transfers." % len(
+        outcome.transfers)]
+    text += layout_notes([])
+    with open(os.path.join(folder, "notes.txt"), "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    return outcome
 
 
 # --------------------------------------------------------------------------
@@ -417,6 +556,20 @@ def case_specs():
                              " two frames that stream 0 receives behind a lone preamble, whose"
                              " signaling field ends 16 and 20 symbols before the frame's sync word"
                              " does."),
+        CaseSpec("queue", "3/4", 0x1,
+                 [FrameSpec(48, analog=64, gap=0), FrameSpec(32, analog=64, gap=300),
+                  FrameSpec(56, analog=64, gap=150), FrameSpec(41, analog=64, gap=75),
+                  FrameSpec(37, analog=64, gap=200)],
+                 description="Five short frames on stream 0 alone, bursts 0 to 300 symbols apart, for the"
+                             " frame-end queue while the MAC holds tready low."),
+        CaseSpec("sync_reset", "3/4", 0x8,
+                 [frame for before, held, gap in SYNC_RESETS
+                  for frame in (FrameSpec(523, analog=64, gap=2000, rx_reset={3: (before, held)}, expect="lost",
+                                          note="rx reset %d cycles before the sync word ends, held %d"
+                                               % (before, held)),
+                                FrameSpec(40, analog=64, gap=gap))],
+                 description="Stream 3 alone. Each frame of 523 bytes is hit by an rx reset in its sync word,"
+                             " and a short frame follows 2000 symbols after its burst."),
     ]
     return specs
 
@@ -439,6 +592,11 @@ def main(argv):
         print("%-10s %5d transfers, %d frames, %d dropped, %.1f s" % (
             spec.name, len(outcome.transfers), len(outcome.frame_starts), len(outcome.dropped),
             time.time() - started))
+    if not wanted or "mask_change" in wanted:
+        started = time.time()
+        outcome = build_mask_change_case("mask_change", 3000)
+        print("%-10s %5d transfers, %d frames, %.1f s" % (
+            "mask_change", len(outcome.transfers), len(outcome.frame_starts), time.time() - started))
     if not wanted or "decoder" in wanted:
         started = time.time()
         build_decoder_case(2000)

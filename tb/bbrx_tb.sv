@@ -9,7 +9,7 @@ module bbrx_tb;
   // Constants
   // ------------------------------------------------------------------------
 
-  localparam int MAX_LINES    = 17408;
+  localparam int MAX_LINES    = 20480;
   localparam int MAX_FRAMES   = 4096;
   localparam int MAX_ERRORS   = 20;
   localparam real RX_NOMINAL_NS = 1000.0 / 864.0;
@@ -1541,6 +1541,164 @@ module bbrx_tb;
              case_name, axis_count, frame_count, phy_len[0], phy_len[1], phy_len[2], phy_len[3], cfg_mem[0]);
   endtask
 
+  // ------------------------------------------------------------------------
+  // Appended case
+  // ------------------------------------------------------------------------
+
+  // A run may append a second case to its own, from one line on every
+  // stream, and write the second case's configuration once the first
+  // case's frames are out. Its first sync word ends about 300 lines in.
+  localparam int APPEND_GAP_LINES    = 512;
+  localparam int APPEND_CONFIG_LINES = 200;
+  localparam int MAX_BURSTS          = 64;
+
+  string       append_name = "";
+  int          append_line = 0;
+  int          append_frame = 0;
+  int          append_dropped = 0;
+  logic [31:0] append_cfg [4];
+  logic [31:0] burst_mem [1 + 4 * MAX_BURSTS];
+  logic [31:0] reset_mem [1 + 3 * MAX_BURSTS];
+  logic [31:0] start_mem [MAX_FRAMES];
+
+  task automatic load_append();
+    string folder;
+    int    count;
+    folder = {"tests/cases/", append_name, "/"};
+    $readmemh({folder, "cfg.hex"}, append_cfg);
+    $readmemh({folder, "len.hex"}, len_mem);
+    $readmemh({folder, "count.hex"}, count_mem);
+    $readmemh({folder, "frames.hex"}, start_mem);
+    $readmemh({folder, "bursts.hex"}, burst_mem);
+    $readmemh({folder, "rx_resets.hex"}, reset_mem);
+
+    for (int s = 0; s < 4; s++) begin
+      if (phy_len[s] > append_line) begin
+        append_line = phy_len[s];
+      end
+    end
+    append_line += APPEND_GAP_LINES;
+    for (int s = 0; s < 4; s++) begin
+      for (int line = phy_len[s]; line < append_line; line++) begin
+        phy_mem[s * MAX_LINES + line] = 8'($urandom);
+      end
+      $readmemh({folder, $sformatf("phy%0d.hex", s)}, phy_mem, s * MAX_LINES + append_line);
+      phy_len[s] = append_line + int'(len_mem[s]);
+      if (phy_len[s] > MAX_LINES) begin
+        fail($sformatf("case %s appended: phy%0d length %0d out of range", append_name, s, phy_len[s]));
+        stop_failed();
+      end
+    end
+
+    count = int'(count_mem[1]);
+    if (axis_count + int'(count_mem[0]) > MAX_LINES || frame_count + count > MAX_FRAMES
+        || int'(burst_mem[0]) > MAX_BURSTS || int'(reset_mem[0]) > MAX_BURSTS) begin
+      fail($sformatf("case %s appended: %0d transfers and %0d frames do not fit", append_name, count_mem[0], count));
+      stop_failed();
+    end
+    $readmemh({folder, "axis.hex"}, axis_mem, axis_count);
+    for (int f = 0; f < count; f++) begin
+      frame_mem[frame_count + f] = 32'(axis_count) + start_mem[f];
+    end
+    append_frame = frame_count;
+    axis_count += int'(count_mem[0]);
+    frame_count += count;
+    $display("case %s appended at line %0d: %0d transfers in %0d frames, mask %h",
+             append_name, append_line, count_mem[0], count, append_cfg[0]);
+  endtask
+
+  // Line of burst b of stream s in the appended case: field 1 is its first
+  // symbol, 2 the last symbol of its sync word, 3 the symbol after it
+  function automatic int append_burst_line(input int s, input int b, input int field);
+    int seen;
+    seen = 0;
+    for (int n = 0; n < int'(burst_mem[0]); n++) begin
+      if (int'(burst_mem[1 + 4 * n]) == s) begin
+        if (seen == b) begin
+          return append_line + int'(burst_mem[1 + 4 * n + field]) / 4;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic run_append();
+    wait (frame_index >= append_frame);
+    if (append_name == "queue") begin
+      hold_tready <= 1'b1;
+    end
+    cfg_mem = append_cfg;
+    threshold_override = -1;
+    program_configuration();
+    if (line_next[0] > append_line + APPEND_CONFIG_LINES) begin
+      fail($sformatf("configuration of case %s finished at line %0d, too late", append_name, line_next[0]));
+    end
+    case (append_name)
+      "queue":       run_queue();
+      "mask_change": run_mask_change();
+      "sync_reset":  run_sync_reset();
+      default: begin
+      end
+    endcase
+  endtask
+
+  // Specification 5.3: the frame-end queue holds four frames. With tready
+  // low, four short frames of stream 0 take at most 40 FIFO words and all
+  // four end entries, so none may be dropped. The fifth finds the queue
+  // full and is dropped and counted.
+  task automatic run_queue();
+    wait_line(0, append_burst_line(0, 4, 1) + 64);
+    apb_expect(ADDR_FRAMES_DROPPED, 32'(append_dropped), "FRAMES_DROPPED with four frames held by tready");
+    wait_line(0, append_burst_line(0, 4, 3));
+    repeat (2000) begin
+      @(posedge core_clk);
+    end
+    apb_expect(ADDR_FRAMES_DROPPED, 32'(append_dropped + 1), "FRAMES_DROPPED with a fifth frame held by tready");
+    @(posedge core_clk);
+    hold_tready <= 1'b0;
+  endtask
+
+  // Interface Section 4 and specification 5.1: CTRL goes from 0x3 to 0x1
+  // while streams 0 and 1 are in frames in turn. No stream starts a frame
+  // while the change waits, so the new mask is in force at most 1000 core
+  // cycles after stream 1's first burst ends. The sync word of stream 0's
+  // third burst ends 1084 cycles after that, and its frame must be
+  // delivered. The two syncs before the write each count a dropped frame,
+  // since no window holds both streams.
+  task automatic run_mask_change();
+    wait_line(1, append_burst_line(1, 0, 2) + 100);
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_expect(ADDR_CTRL, 32'h1, "CTRL just after its write during frames");
+    if (line_next[0] > append_burst_line(0, 1, 2) - 64) begin
+      fail("CTRL written too close to stream 0's second sync word");
+    end
+  endtask
+
+  // Specification 4.3: no symbol received before an rx reset takes part in
+  // a sync after it. Each reset cuts a sync word of stream 3, so that burst
+  // is lost, but it must not raise a signaling error or leave the stream
+  // locked, and the short frame that follows must be delivered.
+  task automatic run_sync_reset();
+    logic [31:0] rdata;
+    int          s;
+    for (int r = 0; r < int'(reset_mem[0]); r++) begin
+      s = int'(reset_mem[1 + 3 * r]);
+      rx_reset_on[s] = append_line + int'(reset_mem[2 + 3 * r]);
+      rx_reset_off[s] = append_line + int'(reset_mem[3 + 3 * r]);
+      wait_line(s, append_burst_line(s, 2 * r + 1, 3) + 100);
+      apb_read(ADDR_STATUS, rdata);
+      if (rdata[s]) begin
+        fail($sformatf("STATUS %h: stream %0d locked after the frame that follows rx reset %0d", rdata, s, r));
+      end
+      apb_read(ADDR_IRQ_STATUS, rdata);
+      if (rdata[4 + s]) begin
+        fail($sformatf("IRQ_STATUS %h: signaling error of stream %0d after rx reset %0d", rdata, s, r));
+        apb_write(ADDR_IRQ_STATUS, 32'(1 << (4 + s)));
+      end
+    end
+  endtask
+
   // rx reset of stream s in the payload of frame f, released so that the
   // next burst starts in the first rx_clk cycle after the reset
   task automatic schedule_rx_reset(input int s, input int f);
@@ -1631,6 +1789,7 @@ module bbrx_tb;
       end
       "mask": begin
         case_name = "mask";
+        append_name = "mask_change";
         set_ppm(75.0, -210.0, 10.0, 280.0);
         threshold_override = 64;
       end
@@ -1650,6 +1809,7 @@ module bbrx_tb;
       end
       "reset_rx": begin
         case_name = "resets";
+        append_name = "sync_reset";
         set_ppm(-200.0, 100.0, 250.0, -30.0);
       end
       "reset_apb": begin
@@ -1658,6 +1818,7 @@ module bbrx_tb;
       end
       "backpressure": begin
         case_name = "resets";
+        append_name = "queue";
         set_ppm(-20.0, 230.0, -160.0, 90.0);
         hold_tready = 1'b1;
       end
@@ -1680,6 +1841,9 @@ module bbrx_tb;
       build_decoder_case();
     end else begin
       load_case();
+    end
+    if (append_name != "") begin
+      load_append();
     end
     if (case_name == "skew64" && axis_mem[frame_mem[1] - 1][74]) begin
       expected_cw_fail[1] = 1;
@@ -1742,6 +1906,16 @@ module bbrx_tb;
       default: begin
       end
     endcase
+    // The model's merge has neither the frame-end queue nor a mask change
+    append_dropped = expected_dropped;
+    if (append_name == "queue") begin
+      cut_mode[append_frame + 4] = CUT_DROP;
+      expected_dropped++;
+    end
+    if (append_name == "mask_change") begin
+      expected_dropped += 2;
+    end
+
     $display("test %s: rx_clk offsets %0.0f %0.0f %0.0f %0.0f ppm, core_clk %0.3f ns",
              test_name, rx_ppm[0], rx_ppm[1], rx_ppm[2], rx_ppm[3], core_period_ns);
     clocks_set = 1'b1;
@@ -1806,6 +1980,9 @@ module bbrx_tb;
           apb_write(ADDR_ITER_LIMIT, 32'd15);
           wait_line(0, derived_line_on);
           apb_write(ADDR_ITER_LIMIT, 32'd2);
+        end
+        if (append_name != "") begin
+          run_append();
         end
         scenario_done = 1'b1;
       end
