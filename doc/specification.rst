@@ -339,8 +339,9 @@ the search starts again with the window that ends at the first symbol after
 the last symbol of the payload. After an invalid signaling word, whose check
 takes four cycles, the search skips the four groups received after the group
 that holds the last symbol of the signaling field and starts again with the
-windows that end in the next group. After an abort it starts again with the
-next group received. After a core reset, and after an rx reset, it starts
+windows that end in the next group. After an abort for missing groups it
+starts again with the next group received. After a core reset, and after an
+rx reset, whether or not it aborts a frame, it starts
 again with the windows that end in the 17th group received once frame sync
 sees the rx side out of reset, so no symbol received before an rx reset
 takes part in a sync after it.
