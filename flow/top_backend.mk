@@ -35,10 +35,10 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_grt.odb \
                           $(call stamp,top_6_route_odb,flow/scripts/top_route.tcl $(TOP_SETTINGS))
 	$(call flow_stage,top,6_route,top_route)
 
-# The ECO stage works on the routed database with its extracted parasitics:
-# Vt swaps of the same size, found in one session (stream_eco.tcl) and
-# applied in another (eco_apply.tcl). Both scripts serve both levels and
-# take the level from FLOW_LEVEL.
+# Vt-swap ECO on the routed database with its extracted parasitics: swaps
+# of the same size, found in one session (stream_eco.tcl) and applied in
+# another (eco_apply.tcl), which serve both levels. The top's build does
+# not run it; make top-eco runs it on a routed top.
 $(TOP_BUILD)/6_route.spef: $(TOP_BUILD)/6_route.odb $(call stamp,top_6_route_spef,flow/scripts/top_extract.tcl)
 	$(call flow_stage,top,6_extract,top_extract,FLOW_DATABASE=6_route.odb FLOW_OUTPUT=6_route.spef)
 
@@ -47,9 +47,9 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef \
 	$(call flow_stage,top,6_eco,stream_eco)
 	$(call flow_stage,top,6_eco_apply,eco_apply)
 
-$(TOP_FINAL)/final.odb: $(TOP_BUILD)/6_eco.odb \
+$(TOP_FINAL)/final.odb: $(TOP_BUILD)/6_route.odb \
                         $(call stamp,top_final_odb,flow/scripts/top_final.tcl $(TOP_BACKEND_COMMON))
-	$(call flow_stage,top,7_final,top_final,FLOW_DATABASE=6_eco.odb)
+	$(call flow_stage,top,7_final,top_final,FLOW_DATABASE=6_route.odb)
 
 # ==========================================================================
 # GDS
