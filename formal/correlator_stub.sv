@@ -12,6 +12,7 @@ module bbrx_correlator
   input  logic       clk,
   input  logic       rst_n,
   input  logic       scan_en,
+  input  logic       flush,
   input  logic [1:0] preamble_sel,
   input  logic [6:0] threshold,
   input  logic       raw_valid,

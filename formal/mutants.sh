@@ -31,11 +31,11 @@ mutate stream_20 bbrx_frame_sync \
 
 # Stream mutant 96: bit 7 of sig_group set when the signaling field ends early
 mutate stream_96 bbrx_frame_sync \
-  '221,222s/^              state <= SEARCH;$/              state <= SEARCH;\n              sig_group[7] <= 1'"'"'b1;/'
+  '222,223s/^              state <= SEARCH;$/              state <= SEARCH;\n              sig_group[7] <= 1'"'"'b1;/'
 
 # Stream mutant 22, caught by the bench: frm_start set by the reset
 mutate stream_22 bbrx_frame_sync \
-  '400,402s/^      frm_start      <= 1'"'"'b0;$/      frm_start      <= 1'"'"'b1;/'
+  '401,403s/^      frm_start      <= 1'"'"'b0;$/      frm_start      <= 1'"'"'b1;/'
 
 # Stream mutant 31: group 45 of bank 0 also written while bank 1 fills
 mutate stream_31 bbrx_cw_assembler \
