@@ -40,7 +40,13 @@ $(STREAM_BUILD)/6_eco.odb: $(STREAM_BUILD)/6_route.odb $(STREAM_BUILD)/6_route.s
 	$(call flow_stage,stream,6_eco,stream_eco)
 	$(call flow_stage,stream,6_eco_apply,eco_apply)
 
-STREAM_ROUTED = $(if $(wildcard flow/scripts/stream_eco.tcl),$(STREAM_BUILD)/6_eco.odb,$(STREAM_BUILD)/6_route.odb)
+# Long nets that stay over the slew limit after the swaps get a buffer at
+# their far loads, and the split nets are routed again
+$(STREAM_BUILD)/6_buffer.odb: $(STREAM_BUILD)/6_eco.odb $(STREAM_BUILD)/6_route.spef \
+                              $(call stamp,stream_6_buffer_odb,flow/scripts/stream_eco_buffer.tcl flow/scripts/region_members.tcl $(STREAM_SETTINGS))
+	$(call flow_stage,stream,6_buffer,stream_eco_buffer)
+
+STREAM_ROUTED = $(STREAM_BUILD)/6_buffer.odb
 
 $(STREAM_FINAL)/final.odb: $(STREAM_ROUTED) \
                             $(call stamp,stream_final_odb,flow/scripts/stream_final.tcl $(STREAM_SETTINGS))
@@ -118,7 +124,7 @@ stream-image-%: $(STREAM_BUILD)/%.odb
 stream-cts: $(STREAM_BUILD)/5_cts.odb stream-clock-report
 stream-grt: $(STREAM_BUILD)/6_grt.odb
 stream-route: $(STREAM_BUILD)/6_route.odb
-stream-eco: $(STREAM_BUILD)/6_eco.odb
+stream-eco: $(STREAM_BUILD)/6_buffer.odb
 stream-final: $(STREAM_FINAL)/final.odb
 stream-gds: $(STREAM_FINAL)/final.gds
 stream-handoff: $(STREAM_BUILD)/views/bbrx_stream_TT.spef
