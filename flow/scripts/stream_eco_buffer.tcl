@@ -113,7 +113,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The split nets lose their old wires, and the router draws them again
+# The split nets lose their old wires, and the router draws them again.
+# So does the net of each pin that the router found no access point for
+# from its old wires (DRT-1231 in the first run of this stage).
+foreach pin {u_phy_capture/sample_q[0]$_DFF_P_/SI} {
+  lappend touched [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+}
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
