@@ -52,7 +52,6 @@ proc pin_location {iterm} {
 
 set near_um 20.0
 set count 0
-set touched {}
 global_route -start_incremental
 dict for {name net} $nets {
   set driver ""
@@ -90,7 +89,6 @@ dict for {name net} $nets {
           $name [llength $far] $x_um $y_um]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $far] \
     -location [list $x_um $y_um] -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
-  lappend touched $net
   incr count
 }
 
@@ -113,13 +111,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The split nets lose their old wires, and the router draws them again.
-# So does the net of each pin that the router found no access point for
-# from its old wires (DRT-1231 in the first run of this stage).
-foreach pin {u_phy_capture/sample_q[0]$_DFF_P_/SI} {
-  lappend touched [[sta::sta_to_db_pin [get_pins $pin]] getNet]
-}
-foreach net $touched {
+# Every net loses its wires and keeps its global route, and the router
+# draws the partition again. Routing only the split nets stopped twice in
+# the router's first iterations on pins of untouched nets that had no
+# access point from their old wires (DRT-1231, on a scan input and on a
+# decoded-data flop).
+foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
