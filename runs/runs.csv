@@ -91,3 +91,8 @@ top_route_10c,2026-12-21,top,final,10.0,0.0,4.7,0,0,1676.8,11263,clean run of re
 top_signoff_10,2026-12-21,top,signoff,10.0,0.0,4.7,,0,1676.8,11263,clean run of release 1.1 (c602ccf): SIGNOFF PASS with 29 checks (lock levels and goals among them); IR 1.46%; 86.7 mW; mutants 93.3% / 95%; setup scan_in[10] into u_stream1; hold u_stream2 dec_data[63] into the lane-2 SRAM
 own_clean_10,2026-12-21,both,own,1.9,0.0,3.2,,,,,own checks on the clean run of release 1.1: all pass; flat timing func SS +1.9 / FF +3.2 / shift SS +87.6 / FF +3.2 ps; view_timing widest 12.1 ps SS and 6.2 ps FF; core_clk skew 63.6 ps and insertion 487.6 ps
 handoff_10,2026-12-21,both,handoff,,,,,,,,make handoff and make check-views on the clean run of release 1.1 (c602ccf): PASS; SDC within 0.4 ps of the mode SDC; the top's SS model within 5.3 ps of flat timing on 12 port groups
+stream_route_08,2026-12-22,stream,eco,0.1,0.0,7.4,0,0,,,partition rebuilt from the changed RTL (clone of bdc9175) at eight threads: detailed route 1 h 44 min with no violation after 61 iterations; the Vt-swap stage took setup from -9.0 to +0.1 ps with two SLVT swaps; flow figures before extraction by the sign-off command
+stream_signoff_08a,2026-12-22,stream,signoff,,,7.4,,,,,sign-off run on stream_route_08 stopped after its routing check: electrical fails (slew 0.33 ns at four loads of one decoder net against 0.32 ns); slack passes 30 of 30; not recorded
+stream_buffer_08b,2026-12-22,stream,eco,,,,,,,,buffer stage with only the split nets routed again: detailed route stopped in its 1st iteration with DRT-1231 on u_phy_capture/sample_q[0] SI
+stream_buffer_08c,2026-12-22,stream,eco,,,,,,,,buffer stage with that pin's net routed again too: stopped in the 2nd iteration with DRT-1231 on u_out_packer/dec_data[21] D
+top_route_11,2026-12-22,top,final,7.2,0.0,14.8,0,0,1661.3,11125,top from the changed RTL on stream_route_08's views without the Vt-swap ECO: sign-off checks other than bench coverage mutants rtl levels goals faults and record pass (23 of 23); IR 1.46%; DRC 0 judged

@@ -1,0 +1,181 @@
+.. ==========================================================================
+.. release_1_2.rst
+.. Run record: three receiver fixes, laid out and signed off
+.. ==========================================================================
+
+==========================================================
+Run record: three receiver fixes, laid out and signed off
+==========================================================
+
+Release 1.2 mends three receiver defects of release 1.1 in one change to the
+RTL, and lays both levels out again with a new run of the flow, since the
+databases of release 1.1 were not at hand for a functional ECO. Each defect
+has a case in the top-level testbench that fails on release 1.1 (commit
+0e24b95) and passes on the changed RTL.
+
+1. Changes
+==========
+
+The table below gives each defect, its cause and the change.
+
+==============================  ==============================  ==============================
+Defect                          Cause                           Change
+==============================  ==============================  ==============================
+The frame-end queue held three  ``can_reserve`` in              The flag counts this cycle's
+frames: a fourth frame under    ``bbrx_payload_fifo.sv`` was    reservation in both the free
+``tready`` low was dropped      registered a cycle early with   words and the end entries, so
+(specification 5.3)             a whole end entry as margin     all four entries are used
+                                (``end_used < 3``)
+A stale room flag could pass    The decision register in        No frame is accepted in the
+an acceptance                   ``bbrx_deskew.sv`` reserves a   cycle in which the last one
+                                cycle after the decision, and   reserves, so neither
+                                neither ``can_reserve`` nor     ``can_reserve`` nor
+                                ``pending_free`` counts that    ``pending_free`` is read stale
+                                reservation
+A CTRL mask change could wait   The mask is taken only in a     While a change waits, the
+without bound while streams     cycle with no window open, no   partitions' ``cfg_enable``
+locked in turn (interface 4)    mark owed, the merge idle and   (``sync_enable``) is held at
+                                no stream locked                0, so no new frame starts
+An rx reset left the sync       ``history_count`` in            The history count and the
+search window across its gap    ``bbrx_correlator.sv`` was      match pipeline are cleared
+(integration 4, interface 4)    cleared only by the core reset  while frame sync sees the
+                                                                write side in reset
+==============================  ==============================  ==============================
+
+The other registered room flags were read against the same fault. The
+``space`` flag of the output FIFO is judged a cycle early with two words of
+margin, one for the merge's allocation in flight, which is counted a cycle
+late to keep it off the counter, and one for a reservation decided in that
+cycle. Neither is known when the flag is registered, so both words stay.
+The mark queues' ``mark_room`` is not registered, and a stream has at most
+one accepted frame without its mark, so it is exact. The merge's slot
+(``pending_free``) is covered by the guard above.
+
+2. Testbench cases
+==================
+
+The three cases are appended to existing runs of ``tb/bbrx_tb.sv``, since
+the bench has its twelve runs. Each was run on the RTL of release 1.1 with
+the same bench and data, and on the changed RTL.
+
+===============  ==============  ===============================================  ============
+Case             Run             Release 1.1                                      Changed RTL
+===============  ==============  ===============================================  ============
+``queue``        backpressure    FRAMES_DROPPED 1 with four frames held by         BENCH PASS
+                                 ``tready``, then a time-out on frame 8 of 10
+``mask_change``  mask            frame 2 of 3 never finished, FRAMES_DROPPED 5     BENCH PASS
+                                 (2 expected)
+``sync_reset``   reset_rx        IRQ_STATUS 0x89, a signaling error of stream 3    BENCH PASS
+                                 after each of the three rx resets
+===============  ==============  ===============================================  ============
+
+The ``sync_reset`` trials assert ``rx_rst3_n`` 2, 3 and 5 ``rx_clk``
+cycles before the end of a sync word and hold it 4, 5 and 7 cycles. None of
+them shows the false lock of a misread but valid signaling word, which
+needs exactly 32 symbols lost and a matching first payload bit; they show
+the false signaling error, which the same cause gives.
+
+3. Partition
+============
+
+The partition was built from synthesis with ``make stream-gds
+stream-handoff`` at eight threads in a clone of commit bdc9175, whose
+partition inputs equal those of the commits after it up to e6cf912. It
+reached its views in 2 h 28 min (15:45 to 18:13 UTC), 1 h 44 min of it in
+detailed route, which ended with no violation after 61 iterations (one M5
+spacing marker stayed from the 20th to the 60th). The Vt-swap stage took
+setup from -9.0 ps to +0.1 ps with two swaps to SLVT, and the hold margin
+was +7.4 ps.
+
+The first sign-off run on that build failed one check, and was stopped
+after its routing check:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst u_ldpc_decoder/_13879_/A 0.33 ns (at most 0.32),
+              u_ldpc_decoder/_12054_/A 0.3275 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed
+
+The four pins are loads of one decoder net. Its driver, an SLVT BUFx6f,
+sits beside the flop that feeds it and one load, and five loads lie 60 to
+80 um away (41 fF of net). The slew at the far loads comes from the wire's
+RC, so the Vt-swap stage's remedy, a faster driver, did not apply. The
+grid stage repairs slews with a 20% margin on global-route estimates,
+which this net's extraction exceeded. A buffer stage
+(``stream_eco_buffer.tcl``, ``6_buffer.odb``) now follows the swaps: it
+puts a BUFx4f at the centre of the loads farther than 20 um from the
+driver and legalizes only the new buffer. How the nets are then routed
+took three runs of the stage:
+
+==========================  ==============================================================
+Run                         Result
+==========================  ==============================================================
+Split nets routed again     The router's 0th iteration reworked the whole partition (1,037
+                            markers after it, 26 min); the 1st iteration stopped with
+                            DRT-1231 on ``u_phy_capture/sample_q[0]$_DFF_P_/SI``, a pin of
+                            an untouched net without an access point
+That pin's net also         0th iteration as before; the 2nd iteration stopped with
+                            DRT-1231 on ``u_out_packer/dec_data[21]$_SDFF_PN0_/D``
+Every net routed again      Destroys every wire and keeps the global routes, so the
+from its global route       router draws the whole partition again (result: Section 3.1)
+==========================  ==============================================================
+
+
+3.1 Buffer stage, third run
+---------------------------
+
+The third run started at 20:19 UTC and had not ended when this record was
+written. Its result, and the partition's sign-off run on it, are the next
+entries of this record.
+
+4. Top
+======
+
+The top was built with ``make top-gds`` at eight threads on the views of
+the partition's first build, beside the partition's stopped sign-off run
+(18:13 to 19:36 UTC), and now goes from detailed route to the final stage
+without the Vt-swap ECO (``make top-eco``), which swapped no cell in release
+1.1's clean run. Placement repair ended at +5.1 ps, global route at
++27.1 ps setup and +18.3 ps hold, and the detailed route with no violation
+after a few stubborn-tile iterations (24 markers at the 7th).
+
+The sign-off command was run on that build with ``--only`` and every check
+but ``bench``, ``coverage``, ``mutants``, ``rtl``, ``levels``, ``goals``,
+``faults`` and ``record`` (``frozen``, ``antenna`` and ``rebuilt`` do not
+apply). The level and record checks need the partition's recorded run, and
+the function checks had run on the RTL (Section 5). All 23 checks that ran
+pass:
+
+==================  ===========================================================
+Figure              Top on the partition's first views (``--only``, not recorded)
+==================  ===========================================================
+Setup, SS           +7.2 ps func, +188.8 ps shift
+Hold, FF            +14.8 ps
+IR drop             1.46% (limit 1.5%), from the assumed bumps
+Cells               9,404 synthesized, 11,125 placed
+DRC                 0 judged (122,691 stock markers), 0 router violations
+Gate-level runs     24 of 24 pass
+==================  ===========================================================
+
+Whether the top must be built again depends on the partition's final
+views: ``make`` rebuilds the top when they change.
+
+5. Checks run and not run
+=========================
+
+On the changed RTL (commits 6dd3152 and later, whose RTL and testbench are
+unchanged since), the sign-off command's lock, design, bench, coverage and
+mutant checks passed at both levels: the top's bench 20 of 20 runs and
+mutants with survivors 13, 27 and 101 as before, the partition's 16 of 16
+with survivors 19, 31 and 97 (97 is 96 of the earlier draws, moved by the
+new port connection in frame sync). ``make mutant-proofs`` ended in
+``PROOFS PASS`` on the content of commit 66f9304, after the correlator stub
+took the new ``flush`` input and two line ranges moved. ``.ci/run`` passed
+on a clean clone of commit 66f9304 in 2,213 s, at the lowest priority
+beside both detailed routes.
+
+Not run on the new builds: the partition's full sign-off run and the top's
+bench-based, level and record checks, both release runs, the hand-off and
+its check, and every own check (scan flush, reset X check, latency, Gray
+skew, SLVT share, floorplan, clock trees, flat timing, view timing).

@@ -9,21 +9,45 @@ register file. It is built in ASAP7 at a 1.152 GHz core clock as a top
 (`bbrx_top`) with four copies of one hardened stream partition
 (`bbrx_stream`) and six 128 x 64 SRAMs.
 
-![Top after detailed route and ECO (run 10, release 1.1): four partitions on the south edge, SRAMs and the top logic in the north band, cells coloured by unit](runs/top_route_10.png)
+![Top after detailed route (run 11, this commit's RTL, built on the partition's first views and not yet signed off): four partitions on the south edge, SRAMs and the top logic in the north band, cells coloured by unit](runs/top_route_11.png)
 
-Both levels pass the sign-off command on the builds of one `make signoff`
-from a fresh clone of commit c602ccf with an empty build folder, at eight
-threads (`runs/clean_run_2.rst`): `signoff run signoff/bbrx_stream.toml`
-and `signoff run signoff/bbrx_top.toml` each end in **SIGNOFF PASS**,
-recorded with `--record` (runs `stream_signoff_07` and `top_signoff_10`,
-figures in `runs/signoff.csv`), and so do their `--release` runs. Both
-levels meet their locked `die_area_um2` goals, every own check passes
-(`flat_timing` and `view_timing` among them), and `signoff/pending` is
-empty. The figures below are those of that run unless a row names another.
+## Status
 
-The table gives the specification's targets against the figures of that
-run (`runs/clean_run_2.rst`, `runs/signoff.csv`). Figures that rest on the
-SRAM's typical-only Liberty are estimates.
+The RTL of this commit mends three receiver defects of release 1.1: the
+frame-end queue now holds four frames, a CTRL mask change takes effect
+within a stated bound, and an rx reset no longer lets old symbols into a
+sync (`runs/release_1_2.rst`). The changed design is **not yet signed off**:
+
+- RTL function: the sign-off command's bench, coverage and mutant checks
+  pass at both levels on this RTL (`signoff run ... --only
+  lock,design,bench,coverage,mutants`), each new bench case fails on release
+  1.1 and passes here, `make mutant-proofs` ends in `PROOFS PASS`, and
+  `.ci/run` passed on commit 66f9304, whose RTL and testbench are this
+  commit's.
+- Partition: rebuilt from synthesis on the changed RTL. Its sign-off run
+  fails one check, `electrical`: four load pins of one decoder net reach
+  0.33 ns of slew at SS against the 0.32 ns limit, while setup, hold,
+  routing, LVS and the rest that ran before it was stopped pass. The
+  flow's new buffer stage (`flow/scripts/stream_eco_buffer.tcl`) splits
+  that net; its first two runs, which routed only the changed nets, stopped
+  on the router's DRT-1231, and the third, which routes the whole
+  partition again, had not finished when this commit was made. The item
+  stands in `signoff/pending`.
+- Top: built on the partition's first views (detailed route with no
+  violation). The sign-off command's checks other than `bench`,
+  `coverage`, `mutants`, `rtl`, `levels`, `goals`, `faults` and `record`
+  pass on it (23 of 23): setup +7.2 ps
+  (SS), hold +14.8 ps (FF), IR drop 1.46%, 0 judged DRC markers. Its full
+  run needs the partition's recorded run, and the top may need a rebuild
+  on the partition's final views.
+- Own checks (flat timing, view timing, clock trees, scan flush and the
+  rest) have not been run on the new builds.
+
+Release 1.1 (tag `v1.1`) is the last design signed off at both levels. The
+table below gives the specification's targets against the figures of its
+clean run at commit c602ccf (`runs/clean_run_2.rst`, `runs/signoff.csv`),
+not of this commit's RTL. Figures that rest on the SRAM's typical-only
+Liberty are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -57,7 +81,7 @@ at a 77.760 um pitch with 10.368 um channels, top logic region 70.416 x
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model and
+Closed at release 1.1, with the RTL of that release: the specification and interface (`doc/`), the reference model and
 its cases, the RTL of both levels at full size, the top-level testbench with
 the partition's extra bench (bench, coverage, gate-level simulation and
 mutants pass in both sign-off runs), the constraints by mode with one file
@@ -71,7 +95,8 @@ the period of flat timing on every pin group, the integration notes
 (`doc/integration.rst`), the full sign-off runs and release runs of both
 levels, every own check, and CI.
 
-Open: nothing in `signoff/pending`, which is empty.
+Open: the sign-off of both levels on this commit's RTL (Status above).
+`signoff/pending` lists the partition's slew miss.
 
 Noticed and not changed: the PHASE handshake with rx_clkN stopped across a
 core reset (specification Section 4.8) is stated from a reading of the RTL;
@@ -100,13 +125,15 @@ no bench case drives it (`runs/coverage.rst`, Section 7.7).
   delivers at the partition's clock pins (`flow/stream/view_clocks.tcl`,
   from the tree of top run 9). A top with another tree must deliver them
   within 10 ps; `view_timing` fails when it does not.
-- Mutant survivors: stream mutants 19, 31 and 96 (19 was numbered 20 before
-  the elastic buffer fix) and top mutant 27 are
-  proved equivalent by `make mutant-proofs`; top mutant 13 only while
-  rx_clk runs; top mutant 101 is caught by `make counter-carry`, a
-  65,536-frame bench too long for the sign-off bench (`runs/coverage.rst`,
-  Section 7). Neither target is part of `make signoff` or CI; both passed
-  on commit c602ccf (`runs/clean_run_2.rst`, Section 5).
+- Mutant survivors: stream mutants 19, 31 and 97 and top mutant 27 are
+  proved equivalent by `make mutant-proofs`, whose tasks keep the numbers
+  of earlier draws (stream 20 and 96); top mutant 13 only while rx_clk
+  runs; top mutant 101 is caught by `make counter-carry`, a 65,536-frame
+  bench too long for the sign-off bench (`runs/coverage.rst`, Section 7).
+  Neither target is part of `make signoff` or CI. `make mutant-proofs`
+  passed on commit 66f9304 (`runs/release_1_2.rst`, Section 5); `make
+  counter-carry` last passed on commit c602ccf, and the counters have not
+  changed since.
 
 ## Release 1.1
 
@@ -197,7 +224,7 @@ detailed routes, by the machine (`runs/clean_run.rst`,
 | `make bench` | sign-off command's function checks at both levels |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make stream-gds`, `make stream-handoff` | partition to GDS and its views for the top |
-| `make top-eco` | the top's Vt-swap ECO on its routed database |
+| `make top-eco` | the top's Vt-swap ECO on a routed top, outside the build (the top's build ran it up to commit c602ccf, release 1.1) |
 | `make top-gds` | top to GDS, with the partition's GDS merged |
 | `make stream-signoff` | full sign-off run of the partition |
 | `make signoff` | both levels from a clean checkout, sign-off and release runs, views and own checks |
