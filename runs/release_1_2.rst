@@ -173,7 +173,9 @@ new port connection in frame sync). ``make mutant-proofs`` ended in
 ``PROOFS PASS`` on the content of commit 66f9304, after the correlator stub
 took the new ``flush`` input and two line ranges moved. ``.ci/run`` passed
 on a clean clone of commit 66f9304 in 2,213 s, at the lowest priority
-beside both detailed routes.
+beside both detailed routes. ``make counter-carry`` passed on commit
+e6cf912 (CRC_ERRORS reads 0x00010000 after 65,536 frames, 5,177 s of CPU at
+the lowest priority).
 
 Not run on the new builds: the partition's full sign-off run and the top's
 bench-based, level and record checks, both release runs, the hand-off and

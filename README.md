@@ -131,9 +131,8 @@ no bench case drives it (`runs/coverage.rst`, Section 7.7).
   runs; top mutant 101 is caught by `make counter-carry`, a 65,536-frame
   bench too long for the sign-off bench (`runs/coverage.rst`, Section 7).
   Neither target is part of `make signoff` or CI. `make mutant-proofs`
-  passed on commit 66f9304 (`runs/release_1_2.rst`, Section 5); `make
-  counter-carry` last passed on commit c602ccf, and the counters have not
-  changed since.
+  passed on commit 66f9304 and `make counter-carry` on commit e6cf912,
+  whose RTL is this commit's (`runs/release_1_2.rst`, Section 5).
 
 ## Release 1.1
 
