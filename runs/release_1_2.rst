@@ -177,7 +177,11 @@ beside both detailed routes. ``make counter-carry`` passed on commit
 e6cf912 (CRC_ERRORS reads 0x00010000 after 65,536 frames, 5,177 s of CPU at
 the lowest priority).
 
+The own checks on RTL pass on commit c31332d's RTL: ``make xcheck`` (2,504
+checks, no control output at X or Z) and ``make latency`` (15 cycles
+against 28).
+
 Not run on the new builds: the partition's full sign-off run and the top's
 bench-based, level and record checks, both release runs, the hand-off and
-its check, and every own check (scan flush, reset X check, latency, Gray
-skew, SLVT share, floorplan, clock trees, flat timing, view timing).
+its check, and every own check on the layouts (scan flush, Gray skew, SLVT
+share, floorplan, clock trees, flat timing, view timing).

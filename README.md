@@ -40,8 +40,9 @@ sync (`runs/release_1_2.rst`). The changed design is **not yet signed off**:
   (SS), hold +14.8 ps (FF), IR drop 1.46%, 0 judged DRC markers. Its full
   run needs the partition's recorded run, and the top may need a rebuild
   on the partition's final views.
-- Own checks (flat timing, view timing, clock trees, scan flush and the
-  rest) have not been run on the new builds.
+- Own checks: the reset X check and the decode latency pass on this RTL;
+  those on the layouts (flat timing, view timing, clock trees, scan flush
+  and the rest) have not been run on the new builds.
 
 Release 1.1 (tag `v1.1`) is the last design signed off at both levels. The
 table below gives the specification's targets against the figures of its
