@@ -125,9 +125,28 @@ from its global route       router draws the whole partition again (result: Sect
 3.1 Buffer stage, third run
 ---------------------------
 
-The third run started at 20:19 UTC and had not ended when this record was
-written. Its result, and the partition's sign-off run on it, are the next
-entries of this record.
+The third run (20:19 to 22:00 UTC) routed the partition again from its
+global routes in 1 h 33 min, with no violation after 28 iterations, and
+left no pin over the slew limit on its estimates (setup +35.1 ps there,
+with the split nets on placement estimates). The final stage then stopped
+on its placement check:
+
+.. code-block:: text
+
+   [WARNING DPL-0006] Site aligned check failed (1).
+    u_ldpc_decoder/eco_slew_buffer_05274
+   [ERROR DPL-0033] detailed placement checks failed.
+
+``insert_buffer`` had named the buffer in its loads' hierarchy with a
+number appended, so the stage's name pattern missed it, the buffer was
+locked with every other cell, and the legalizer left it off the site grid.
+The stage now finds its new buffers against the cells that stood before the
+insertion and checks the placement before routing. A trial of the stage up
+to that check, on the same database, placed the buffer on the grid at
+(52.272, 86.670) um with the check passing. The stage was not run to its
+end again, since its route takes over an hour and a half, so the
+partition's sign-off run on it and the top's runs on its views are still to
+come.
 
 4. Top
 ======

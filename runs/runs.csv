@@ -96,3 +96,4 @@ stream_signoff_08a,2026-12-22,stream,signoff,,,7.4,,,,,sign-off run on stream_ro
 stream_buffer_08b,2026-12-22,stream,eco,,,,,,,,buffer stage with only the split nets routed again: detailed route stopped in its 1st iteration with DRT-1231 on u_phy_capture/sample_q[0] SI
 stream_buffer_08c,2026-12-22,stream,eco,,,,,,,,buffer stage with that pin's net routed again too: stopped in the 2nd iteration with DRT-1231 on u_out_packer/dec_data[21] D
 top_route_11,2026-12-22,top,final,7.2,0.0,14.8,0,0,1661.3,11125,top from the changed RTL on stream_route_08's views without the Vt-swap ECO: sign-off checks other than bench coverage mutants rtl levels goals faults and record pass (23 of 23); IR 1.46%; DRC 0 judged
+stream_buffer_08d,2026-12-22,stream,eco,35.1,,,0,0,,,buffer stage routing every net again from its global route: detailed route 1 h 33 min with no violation after 28 iterations and no slew miss on estimates; the final stage's placement check failed on the buffer left off the site grid (its name pattern missed insert_buffer's hierarchical name)

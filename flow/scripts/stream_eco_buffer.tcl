@@ -52,6 +52,10 @@ proc pin_location {iterm} {
 
 set near_um 20.0
 set count 0
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
 global_route -start_incremental
 dict for {name net} $nets {
   set driver ""
@@ -97,11 +101,13 @@ dict for {name net} $nets {
 # ==========================================================================
 
 # Only the new buffers move: every other cell is locked while the
-# legalizer runs
+# legalizer runs. The new buffers are found by name against the cells
+# before the insertion, since insert_buffer puts them in the loads'
+# hierarchy and appends a number to the name it is given.
 source flow/scripts/region_members.tcl
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_slew_buffer_* [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -110,6 +116,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # Every net loses its wires and keeps its global route, and the router
 # draws the partition again. Routing only the split nets stopped twice in

@@ -30,9 +30,13 @@ sync (`runs/release_1_2.rst`). The changed design is **not yet signed off**:
   routing, LVS and the rest that ran before it was stopped pass. The
   flow's new buffer stage (`flow/scripts/stream_eco_buffer.tcl`) splits
   that net; its first two runs, which routed only the changed nets, stopped
-  on the router's DRT-1231, and the third, which routes the whole
-  partition again, had not finished when this commit was made. The item
-  stands in `signoff/pending`.
+  on the router's DRT-1231. The third routed the whole partition again
+  with no violation in 1 h 33 min, but left the new buffer off the site
+  grid, which the final stage's placement check caught; the stage now
+  legalizes it (checked up to placement), and its full run, the partition's
+  sign-off run on it and the top's runs on its views are the next steps
+  (`runs/release_1_2.rst`, Section 3). The item stands in
+  `signoff/pending`.
 - Top: built on the partition's first views (detailed route with no
   violation). The sign-off command's checks other than `bench`,
   `coverage`, `mutants`, `rtl`, `levels`, `goals`, `faults` and `record`
