@@ -41,12 +41,23 @@ $(STREAM_BUILD)/6_eco.odb: $(STREAM_BUILD)/6_route.odb $(STREAM_BUILD)/6_route.s
 	$(call flow_stage,stream,6_eco_apply,eco_apply)
 
 # Long nets that stay over the slew limit after the swaps get a buffer at
-# their far loads, and the split nets are routed again
+# their far loads, and every net is routed again from its global route
 $(STREAM_BUILD)/6_buffer.odb: $(STREAM_BUILD)/6_eco.odb $(STREAM_BUILD)/6_route.spef \
                               $(call stamp,stream_6_buffer_odb,flow/scripts/stream_eco_buffer.tcl flow/scripts/region_members.tcl $(STREAM_SETTINGS))
 	$(call flow_stage,stream,6_buffer,stream_eco_buffer)
 
-STREAM_ROUTED = $(STREAM_BUILD)/6_buffer.odb
+# The new route moves the setup slack by a few picoseconds either way, so a
+# second round of Vt swaps, on the buffer stage's extracted database, takes
+# the last misses. Its swaps keep every wire, as the first round's do.
+$(STREAM_BUILD)/6_buffer.spef: $(STREAM_BUILD)/6_buffer.odb $(call stamp,stream_6_buffer_spef,flow/scripts/stream_extract.tcl)
+	$(call flow_stage,stream,6_buffer_extract,stream_extract,FLOW_DATABASE=6_buffer.odb FLOW_OUTPUT=6_buffer.spef)
+
+$(STREAM_BUILD)/6_swap.odb: $(STREAM_BUILD)/6_buffer.odb $(STREAM_BUILD)/6_buffer.spef \
+                            $(call stamp,stream_6_swap_odb,flow/scripts/stream_eco.tcl flow/scripts/eco_apply.tcl $(STREAM_SETTINGS))
+	$(call flow_stage,stream,6_swap,stream_eco,FLOW_DATABASE=6_buffer.odb ECO_SWAPS=6_swap_swaps.txt)
+	$(call flow_stage,stream,6_swap_apply,eco_apply,FLOW_DATABASE=6_buffer.odb ECO_SWAPS=6_swap_swaps.txt FLOW_OUTPUT=6_swap.odb)
+
+STREAM_ROUTED = $(STREAM_BUILD)/6_swap.odb
 
 $(STREAM_FINAL)/final.odb: $(STREAM_ROUTED) \
                             $(call stamp,stream_final_odb,flow/scripts/stream_final.tcl $(STREAM_SETTINGS))
@@ -124,7 +135,7 @@ stream-image-%: $(STREAM_BUILD)/%.odb
 stream-cts: $(STREAM_BUILD)/5_cts.odb stream-clock-report
 stream-grt: $(STREAM_BUILD)/6_grt.odb
 stream-route: $(STREAM_BUILD)/6_route.odb
-stream-eco: $(STREAM_BUILD)/6_buffer.odb
+stream-eco: $(STREAM_BUILD)/6_swap.odb
 stream-final: $(STREAM_FINAL)/final.odb
 stream-gds: $(STREAM_FINAL)/final.gds
 stream-handoff: $(STREAM_BUILD)/views/bbrx_stream_TT.spef

@@ -8,7 +8,12 @@
 # partition's first sign-off run). The level comes from FLOW_LEVEL, as in
 # stream_eco.tcl.
 source flow/$::env(FLOW_LEVEL)/settings.tcl
-read_db $build_dir/6_route.odb
+# Input, swap list and output default to the first round's (6_route.odb,
+# 6_eco_swaps.txt, 6_eco.odb); a later round names its own
+set eco_input  [expr {[info exists ::env(FLOW_DATABASE)] ? $::env(FLOW_DATABASE) : "6_route.odb"}]
+set swap_list  [expr {[info exists ::env(ECO_SWAPS)] ? $::env(ECO_SWAPS) : "6_eco_swaps.txt"}]
+set eco_output [expr {[info exists ::env(FLOW_OUTPUT)] ? $::env(FLOW_OUTPUT) : "6_eco.odb"}]
+read_db $build_dir/$eco_input
 
 set block [ord::get_db_block]
 proc routed_nets {block} {
@@ -28,7 +33,7 @@ set routed_before [routed_nets $block]
 
 # Pins are drawn alike in every Vt, so a swap keeps every wire as routed
 set count 0
-set stream [open $build_dir/6_eco_swaps.txt]
+set stream [open $build_dir/$swap_list]
 while {[gets $stream line] >= 0} {
   lassign $line name from to
   set inst   [$block findInst $name]
@@ -49,4 +54,4 @@ if {[routed_nets $block] != $routed_before} {
 }
 puts "eco: $count cells swapped, every wire kept"
 
-write_db $build_dir/6_eco.odb
+write_db $build_dir/$eco_output

@@ -5,6 +5,8 @@
 
 set ::clock_tree_built 1
 set stage_input [expr {[info exists ::env(FLOW_DATABASE)] ? $::env(FLOW_DATABASE) : "6_route.odb"}]
+# The swap list; a later round on another database names its own
+set swap_list [expr {[info exists ::env(ECO_SWAPS)] ? $::env(ECO_SWAPS) : "6_eco_swaps.txt"}]
 source flow/scripts/load.tcl
 
 set block [ord::get_db_block]
@@ -110,7 +112,7 @@ report_check_types -max_slew -max_capacitance -violators
 # The swaps are applied to the routed database in a session of its own
 # (eco_apply.tcl), because the incremental global route here drops the
 # detailed wires of every net it touched, three nets in the first run.
-set stream [open $build_dir/6_eco_swaps.txt w]
+set stream [open $build_dir/$swap_list w]
 set count 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -124,4 +126,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $stream
-puts "eco: $count cells swapped, listed in $build_dir/6_eco_swaps.txt"
+puts "eco: $count cells swapped, listed in $build_dir/$swap_list"
