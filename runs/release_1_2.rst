@@ -141,12 +141,34 @@ on its placement check:
 number appended, so the stage's name pattern missed it, the buffer was
 locked with every other cell, and the legalizer left it off the site grid.
 The stage now finds its new buffers against the cells that stood before the
-insertion and checks the placement before routing. A trial of the stage up
-to that check, on the same database, placed the buffer on the grid at
-(52.272, 86.670) um with the check passing. The stage was not run to its
-end again, since its route takes over an hour and a half, so the
-partition's sign-off run on it and the top's runs on its views are still to
-come.
+insertion and checks the placement before routing.
+
+3.2 Buffer stage run to its end, and a second round of swaps
+-------------------------------------------------------------
+
+With that change (commit fd3e746) the stage ran to its end in the same
+clone (22:46 UTC to 00:11): the buffer was placed on the grid at (52.272,
+86.670) um, and the router drew the partition again in 1 h 22 min with no
+violation. The final stage's extracted timing then missed setup at two
+decoder endpoints, both ``decision`` register to ``decision`` register
+paths, which the new route made a few picoseconds longer:
+
+.. code-block:: text
+
+   worst slack max -2.5
+   worst slack min 6.3
+   tns max -3.2
+
+A second round of Vt swaps now follows the buffer stage (stage
+``6_swap``, commit 029bc31): the swap scripts take their input, swap list
+and output from the environment, the buffer stage's database is extracted
+on its own (``6_buffer.spef``), and the final stage reads ``6_swap.odb``.
+Its first run swapped two decoder cells to SLVT (a MAJx2 and an XNOR2x2)
+and ended at +2.4 ps setup and +6.3 ps hold in the final stage's extracted
+timing, with no slew, capacitance or fanout miss. The first round's stage
+was run again on the changed scripts and wrote a database equal byte for
+byte to the one before, so the buffer stage's input was unchanged and the
+stage was not run again.
 
 4. Top
 ======

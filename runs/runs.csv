@@ -97,3 +97,5 @@ stream_buffer_08b,2026-12-22,stream,eco,,,,,,,,buffer stage with only the split 
 stream_buffer_08c,2026-12-22,stream,eco,,,,,,,,buffer stage with that pin's net routed again too: stopped in the 2nd iteration with DRT-1231 on u_out_packer/dec_data[21] D
 top_route_11,2026-12-22,top,final,7.2,0.0,14.8,0,0,1661.3,11125,top from the changed RTL on stream_route_08's views without the Vt-swap ECO: sign-off checks other than bench coverage mutants rtl levels goals faults and record pass (23 of 23); IR 1.46%; DRC 0 judged
 stream_buffer_08d,2026-12-22,stream,eco,35.1,,,0,0,,,buffer stage routing every net again from its global route: detailed route 1 h 33 min with no violation after 28 iterations and no slew miss on estimates; the final stage's placement check failed on the buffer left off the site grid (its name pattern missed insert_buffer's hierarchical name)
+stream_buffer_08e,2026-12-23,stream,final,-2.5,-3.2,6.3,0,0,,,buffer stage at commit fd3e746 run to its end (every net routed again from its global route: 1 h 22 min with no violation); final stage's extracted timing missed setup at two decoder endpoints (-2.5 and -0.7 ps at SS)
+stream_swap_08f,2026-12-23,stream,eco,2.4,0.0,6.3,0,0,,,second Vt-swap round (stage 6_swap) on stream_buffer_08e's extracted database: two cells to SLVT; flow figures before extraction by the sign-off command
