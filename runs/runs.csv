@@ -99,3 +99,4 @@ top_route_11,2026-12-22,top,final,7.2,0.0,14.8,0,0,1661.3,11125,top from the cha
 stream_buffer_08d,2026-12-22,stream,eco,35.1,,,0,0,,,buffer stage routing every net again from its global route: detailed route 1 h 33 min with no violation after 28 iterations and no slew miss on estimates; the final stage's placement check failed on the buffer left off the site grid (its name pattern missed insert_buffer's hierarchical name)
 stream_buffer_08e,2026-12-23,stream,final,-2.5,-3.2,6.3,0,0,,,buffer stage at commit fd3e746 run to its end (every net routed again from its global route: 1 h 22 min with no violation); final stage's extracted timing missed setup at two decoder endpoints (-2.5 and -0.7 ps at SS)
 stream_swap_08f,2026-12-23,stream,eco,2.4,0.0,6.3,0,0,,,second Vt-swap round (stage 6_swap) on stream_buffer_08e's extracted database: two cells to SLVT; flow figures before extraction by the sign-off command
+stream_signoff_08,2026-12-23,stream,signoff,2.4,0.0,6.3,,0,3802.0,,partition sign-off run with --record on the build of stream_swap_08f (clone of 933ad32; -j 6 beside the top's build): SIGNOFF PASS with 27 checks; IR 0.25%; 5.74 mW; mutants 93.3% / 95% (survivors 19 31 97); lines 99.2% branches 98.9%; 0 judged DRC markers (12754 stock)

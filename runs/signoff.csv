@@ -1,18 +1,18 @@
 name,figure,value
 bbrx_stream,bench_throughput_mbps,20745
-bbrx_stream,cell_area_um2,3802.23
+bbrx_stream,cell_area_um2,3801.97
 bbrx_stream,core_area_um2,6164.42
 bbrx_stream,die_area_um2,6521.39
 bbrx_stream,excepted_endpoints,104
 bbrx_stream,exceptions,30
-bbrx_stream,hold_slack_ns,0.00642
+bbrx_stream,hold_slack_ns,0.00629
 bbrx_stream,max_delays_ns,2.625
 bbrx_stream,period_ns,0.868
-bbrx_stream,power_mw,5.75767
-bbrx_stream,setup_slack_ns,0.00192
-bbrx_stream,synth_cells,22887
+bbrx_stream,power_mw,5.7429
+bbrx_stream,setup_slack_ns,0.002405
+bbrx_stream,synth_cells,22866
 bbrx_stream,timed_endpoints,13100
-bbrx_stream,wire_length_um,219197
+bbrx_stream,wire_length_um,216676
 bbrx_top,bench_throughput_mbps,20745
 bbrx_top,cell_area_um2,1676.82
 bbrx_top,core_area_um2,47369.8
