@@ -170,6 +170,42 @@ was run again on the changed scripts and wrote a database equal byte for
 byte to the one before, so the buffer stage's input was unchanged and the
 stage was not run again.
 
+3.3 Partition sign-off
+----------------------
+
+The partition's sign-off run with ``--record`` (``stream_signoff_08``, in
+the clone at commit 933ad32, 00:37 to 01:08 UTC at ``-j 6`` beside the
+top's build) passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: bench_throughput_mbps=20745 synth_cells=22866 ... power_mw=5.7429
+            period_ns=0.868 setup_slack_ns=0.002405 hold_slack_ns=0.00629
+   SIGNOFF PASS bbrx_stream: 27 passed; not applicable: frozen, macros,
+            antenna, rebuilt, levels, faults, record
+
+==================  ==========================================================
+Figure              ``stream_signoff_08``
+==================  ==========================================================
+Setup, SS           +2.4 ps (func)
+Hold, FF            +6.3 ps
+Slew, capacitance   none over
+IR drop             0.25% VDD, 0.20% VSS (limit 1.0%)
+Power, TT           5.74 mW on the workload run
+Cells               22,866 synthesized (20,415 logic cells)
+DRC                 0 judged markers (12,754 stock), on 36 of 70 windows
+Coverage            lines 99.2%, branches 98.9%
+Mutants             93.3% all, 95% control; survivors 19, 31, 97
+==================  ==========================================================
+
+With nothing left failing under it, the pending row
+``bbrx_stream:electrical`` was removed before the run, since the sign-off
+command fails a pending row under which nothing fails.
+
 4. Top
 ======
 

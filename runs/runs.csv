@@ -100,3 +100,4 @@ stream_buffer_08d,2026-12-22,stream,eco,35.1,,,0,0,,,buffer stage routing every 
 stream_buffer_08e,2026-12-23,stream,final,-2.5,-3.2,6.3,0,0,,,buffer stage at commit fd3e746 run to its end (every net routed again from its global route: 1 h 22 min with no violation); final stage's extracted timing missed setup at two decoder endpoints (-2.5 and -0.7 ps at SS)
 stream_swap_08f,2026-12-23,stream,eco,2.4,0.0,6.3,0,0,,,second Vt-swap round (stage 6_swap) on stream_buffer_08e's extracted database: two cells to SLVT; flow figures before extraction by the sign-off command
 stream_signoff_08,2026-12-23,stream,signoff,2.4,0.0,6.3,,0,3802.0,,partition sign-off run with --record on the build of stream_swap_08f (clone of 933ad32; -j 6 beside the top's build): SIGNOFF PASS with 27 checks; IR 0.25%; 5.74 mW; mutants 93.3% / 95% (survivors 19 31 97); lines 99.2% branches 98.9%; 0 judged DRC markers (12754 stock)
+top_signoff_12,2026-12-23,top,signoff,15.5,0.0,10.9,0,0,1665.5,,top rebuilt from floorplan on stream_signoff_08's views (clone of 933ad32; make top-gds at eight threads 00:25 to 01:32; detailed route with no violation) and signed off with --record: SIGNOFF PASS with 29 checks (levels and goals among them); shift +195.2 ps SS; IR 1.46%; 86.64 mW; mutants 93.3% / 95% (survivors 13 27 101); 0 judged DRC markers (122696 stock)

@@ -14,16 +14,16 @@ bbrx_stream,synth_cells,22866
 bbrx_stream,timed_endpoints,13100
 bbrx_stream,wire_length_um,216676
 bbrx_top,bench_throughput_mbps,20745
-bbrx_top,cell_area_um2,1676.82
+bbrx_top,cell_area_um2,1665.55
 bbrx_top,core_area_um2,47369.8
 bbrx_top,die_area_um2,48372.9
 bbrx_top,excepted_endpoints,536
 bbrx_top,exceptions,22
-bbrx_top,hold_slack_ns,0.0047
+bbrx_top,hold_slack_ns,0.01087
 bbrx_top,max_delays_ns,11.468
 bbrx_top,period_ns,0.868
-bbrx_top,power_mw,86.7034
-bbrx_top,setup_slack_ns,0.009981
-bbrx_top,synth_cells,9392
-bbrx_top,timed_endpoints,9442
-bbrx_top,wire_length_um,140636
+bbrx_top,power_mw,86.6443
+bbrx_top,setup_slack_ns,0.015522
+bbrx_top,synth_cells,9404
+bbrx_top,timed_endpoints,9458
+bbrx_top,wire_length_um,139833
