@@ -18,9 +18,10 @@ Signals are routed on M2 to M7, and M8 and M9 carry the block's power
 mesh, which the chip feeds from bumps above it (Section 7).
 
 Every figure below names the run that made it. The layouts are the builds
-of the clean run of release 1.1 (``runs/clean_run_2.rst``): partition
-``stream_signoff_07``, whose figures equal those of ``stream_signoff_06``,
-and top run 10 (``top_signoff_10``). Figures that name run 9 or
+of release 1.2 (``runs/release_1_2.rst``): partition ``stream_signoff_08``
+and top run 12 (``top_signoff_12``). Figures that name
+``stream_signoff_07`` or ``top_signoff_10`` come from the clean run of
+release 1.1 (``runs/clean_run_2.rst``). Figures that name run 9 or
 ``stream_signoff_06`` come from release 1.0 (``runs/clean_run.rst``). Figures that rest on the
 SRAM's typical-only Liberty are estimates (Section 9).
 
@@ -56,19 +57,19 @@ The rx clocks are recovered by the PHY and may be up to 300 ppm off their
 nominal frequency. In scan shift every clock runs at the 10 ns test period.
 
 The table below gives the skew and insertion delay measured by ``make
-clock-hierarchy`` in the clean run (both levels' final netlists and SPEF,
-mission mode). core_clk counts from the top's ``core_clk`` pin over every register
+clock-hierarchy`` on the builds of release 1.2 (both levels' final
+netlists and SPEF, mission mode). core_clk counts from the top's ``core_clk`` pin over every register
 and SRAM clock pin of the hierarchy. Each rx_clkN counts from its
-partition's ``rx_clk`` pin, which the top reaches 32.9 to 33.5 ps after
-the ``rx_clkN`` pin at SS.
+partition's ``rx_clk`` pin, which the top reached 32.9 to 33.5 ps after
+the ``rx_clkN`` pin at SS in top run 10.
 
 =================================  ============  ============  ============
 Figure                             SS            FF            Limit
 =================================  ============  ============  ============
-core_clk skew (ps)                 74.7          66.0          100
-core_clk insertion (ps)            477.0         290.1         600
-rx_clkN skew (ps)                  2.5           2.5           80
-rx_clkN insertion (ps)             67.9          41.3          350
+core_clk skew (ps)                 68.8          47.8          100
+core_clk insertion (ps)            483.4         295.9         600
+rx_clkN skew (ps)                  2.4           2.3           80
+rx_clkN insertion (ps)             67.8          41.2          350
 =================================  ============  ============  ============
 
 apb_clk has no limit of its own and is not measured by that report. The
@@ -157,19 +158,21 @@ Chains                 Clock       Flip-flops    Ports
 =====================  ==========  ============  =======================
 8N (N = 0 to 3)        rx_clkN     109 each      ``scan_in[8N]``,
                                                  ``scan_out[8N]``
-8N+1 to 8N+7           core_clk    432 each      ``scan_in``,
-                                                 ``scan_out`` bits
-                                                 8N+1 to 8N+7
+8N+1 to 8N+7           core_clk    431, 431,     ``scan_in``,
+                                   432, 431,     ``scan_out`` bits
+                                   432, 431,     8N+1 to 8N+7
+                                   432
 32                     apb_clk     74            ``scan_in[32]``,
                                                  ``scan_out[32]``
-33, 34, 35             core_clk    628, 628,     ``scan_in``,
-                                   629           ``scan_out`` bits 33
+33, 34, 35             core_clk    629, 630,     ``scan_in``,
+                                   630           ``scan_out`` bits 33
                                                  to 35
 =====================  ==========  ============  =======================
 
-The 14,491 flip-flops were flushed through every chain in 773 cycles of
-10 ns on the final netlists with no mismatch (``tests/scan/run.sh top``,
-``runs/own_checks.rst`` Section 2). Chains 0, 8, 16, 24 and 35 invert.
+The 14,479 flip-flops were flushed through every chain in 774 cycles of
+10 ns on the final netlists of release 1.2 with no mismatch
+(``tests/scan/run.sh top``, ``runs/release_1_2.rst`` Section 5). The chains
+of odd length invert: 8N, 8N+1, 8N+2, 8N+4 and 8N+6 for N = 0 to 3, and 33.
 
 7. Power
 ========
@@ -180,8 +183,8 @@ sustained workload, as the sign-off runs recorded it (``runs/signoff.csv``).
 =====================================  ============  =====================
 Level                                  Power         Run
 =====================================  ============  =====================
-``bbrx_stream``, one partition         5.76 mW       ``stream_signoff_06``
-``bbrx_top``, whole block              86.64 mW      ``top_signoff_09``
+``bbrx_stream``, one partition         5.74 mW       ``stream_signoff_08``
+``bbrx_top``, whole block              86.64 mW      ``top_signoff_12``
 =====================================  ============  =====================
 
 The top's figure holds 82.0 mW in its macros, the four partitions and the
@@ -193,8 +196,8 @@ the workload plus the 3.5 mW that the specification states for it
 The static IR-drop limit of 2.5% per rail is shared between the levels,
 since their drops add: 1.0% inside a partition and 1.5% at the top, as
 locked in ``signoff/bbrx_stream.limits.toml`` and
-``signoff/bbrx_top.limits.toml``. The partition read 0.21%
-(``stream_signoff_06``) and the top 1.46%, 10.2 mV (``top_signoff_09``).
+``signoff/bbrx_top.limits.toml``. The partition read 0.25%
+(``stream_signoff_08``) and the top 1.46%, 10.2 mV (``top_signoff_12``).
 
 The top's figure assumes the bump grid below, which the package must
 provide, or the drop must be measured again with its real bumps

@@ -206,11 +206,18 @@ With nothing left failing under it, the pending row
 ``bbrx_stream:electrical`` was removed before the run, since the sign-off
 command fails a pending row under which nothing fails.
 
+.. image:: stream_swap_08.png
+
+The partition after the second round of swaps, cells coloured by unit.
+
 4. Top
 ======
 
-The top was built with ``make top-gds`` at eight threads on the views of
-the partition's first build, beside the partition's stopped sign-off run
+4.1 On the partition's first views
+----------------------------------
+
+The top was first built with ``make top-gds`` at eight threads on the views
+of the partition's first build, beside the partition's stopped sign-off run
 (18:13 to 19:36 UTC), and now goes from detailed route to the final stage
 without the Vt-swap ECO (``make top-eco``), which swapped no cell in release
 1.1's clean run. Placement repair ended at +5.1 ps, global route at
@@ -219,24 +226,54 @@ after a few stubborn-tile iterations (24 markers at the 7th).
 
 The sign-off command was run on that build with ``--only`` and every check
 but ``bench``, ``coverage``, ``mutants``, ``rtl``, ``levels``, ``goals``,
-``faults`` and ``record`` (``frozen``, ``antenna`` and ``rebuilt`` do not
-apply). The level and record checks need the partition's recorded run, and
-the function checks had run on the RTL (Section 5). All 23 checks that ran
-pass:
+``faults`` and ``record``. All 23 checks that ran passed (run
+``top_route_11``): setup +7.2 ps func and +188.8 ps shift at SS, hold
++14.8 ps at FF, IR drop 1.46%, 0 judged DRC markers, 24 of 24 gate-level
+runs.
 
-==================  ===========================================================
-Figure              Top on the partition's first views (``--only``, not recorded)
-==================  ===========================================================
-Setup, SS           +7.2 ps func, +188.8 ps shift
-Hold, FF            +14.8 ps
-IR drop             1.46% (limit 1.5%), from the assumed bumps
-Cells               9,404 synthesized, 11,125 placed
-DRC                 0 judged (122,691 stock markers), 0 router violations
-Gate-level runs     24 of 24 pass
-==================  ===========================================================
+4.2 On the partition's final views
+----------------------------------
 
-Whether the top must be built again depends on the partition's final
-views: ``make`` rebuilds the top when they change.
+The buffer stage and the second round of swaps changed the partition's
+Liberty views (its LEF stayed the same), so ``make top-gds`` built the top
+again from its floorplan, at eight threads in the clone at commit 933ad32,
+beside the partition's sign-off run (00:25 to 01:32 UTC). The final stage's
+extracted timing read +16.3 ps setup and +10.9 ps hold, and the detailed
+route ended with no violation after 8 stubborn-tile iterations.
+
+Its sign-off run with ``--record`` (``top_signoff_12``, 01:32 to 02:13
+UTC, ``-j 8`` beside the partition's release run) passed with 29 checks,
+the level check against ``stream_signoff_08`` among them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   figures: ... synth_cells=9404 ... power_mw=86.644 period_ns=0.868
+            setup_slack_ns=0.015522 hold_slack_ns=0.01087
+   SIGNOFF PASS bbrx_top: 29 passed; not applicable: frozen, antenna,
+            rebuilt, faults, record
+
+==================  ==========================================================
+Figure              ``top_signoff_12`` (estimates through the SRAM's
+                    typical-only Liberty)
+==================  ==========================================================
+Setup, SS           +15.5 ps func (``scan_in[10]`` into partition 1's scan
+                    input), +195.2 ps shift
+Hold, FF            +10.9 ps (partition 0's ``dec_data[5]`` into an SRAM's
+                    write data)
+IR drop             1.46% VDD, 1.37% VSS (limit 1.5%), from the assumed bumps
+Power, TT           86.64 mW on the workload run
+Cells               9,404 synthesized (8,774 logic cells)
+DRC                 0 judged markers (122,696 stock), on 103 of 512 windows
+Coverage            lines 99.3%, branches 99.1%
+Mutants             93.3% all, 95% control; survivors 13, 27, 101
+==================  ==========================================================
+
+.. image:: top_route_12.png
 
 5. Checks run and not run
 =========================
@@ -258,7 +295,35 @@ The own checks on RTL pass on commit c31332d's RTL: ``make xcheck`` (2,504
 checks, no control output at X or Z) and ``make latency`` (15 cycles
 against 28).
 
-Not run on the new builds: the partition's full sign-off run and the top's
-bench-based, level and record checks, both release runs, the hand-off and
-its check, and every own check on the layouts (scan flush, Gray skew, SLVT
-share, floorplan, clock trees, flat timing, view timing).
+On the new builds (clone at commit 933ad32), ``make signoff-top-checks``
+ran the top's sign-off and release runs, the hand-off with its check and
+every own check; the partition's release run ran after its sign-off run.
+Each step's verdict is a line of ``build/own/summary.txt``:
+
+=================  ======  ============================================================
+Step               Result  Figure
+=================  ======  ============================================================
+stream_release     PASS    SIGNOFF PASS, 28 checks
+top_release        PASS    SIGNOFF PASS, 30 checks
+scan_stream        PASS    3,129 flops on 8 chains, 576 shift cycles, 0 mismatches
+scan_top           PASS    14,479 flops on 36 chains, 774 shift cycles, 0 mismatches
+handoff            PASS    views of both levels
+check_views        PASS    8 SDC pairs and 12 port groups within 17.4 ps
+reset_xcheck       PASS    no control output at X or Z
+latency            PASS    15 cycles against 28
+gray_skew          PASS    43.3 ps skew, 232.1 ps delay at SS (alone); 37.1 / 228.2 ps
+                           in each copy at the top
+slvt_stream        PASS    1,333 of 25,709 cells (5.18%)
+slvt_top           PASS    51 of 11,169 cells (0.46%)
+floorplan_stream   PASS    starting utilization 50.9% (target 52%)
+floorplan_top      PASS    top logic 53.9% (target 54%)
+clock_stream       PASS    the partition's trees at each corner
+clock_hierarchy    PASS    core_clk skew 68.8 ps, insertion 483.4 ps; rx_clk 2.4 ps,
+                           67.8 ps (SS)
+flat_timing        PASS    func SS +2.4 ps, FF +6.3 ps; shift SS +195.2 ps, FF +6.3 ps
+view_timing        PASS    widest difference 11.5 ps at SS, 4.9 ps at FF (bound 17.4 ps)
+=================  ======  ============================================================
+
+Not run on the new builds or this commit: ``make signoff`` in one piece
+from an empty build folder (its steps were run one by one in the clone),
+and ``.ci/run`` on a commit after 66f9304 on this machine.

@@ -9,50 +9,37 @@ register file. It is built in ASAP7 at a 1.152 GHz core clock as a top
 (`bbrx_top`) with four copies of one hardened stream partition
 (`bbrx_stream`) and six 128 x 64 SRAMs.
 
-![Top after detailed route (run 11, this commit's RTL, built on the partition's first views and not yet signed off): four partitions on the south edge, SRAMs and the top logic in the north band, cells coloured by unit](runs/top_route_11.png)
+![Top after detailed route (run 12, release 1.2): four partitions on the south edge, SRAMs and the top logic in the north band, cells coloured by unit](runs/top_route_12.png)
 
 ## Status
 
-The RTL of this commit mends three receiver defects of release 1.1: the
-frame-end queue now holds four frames, a CTRL mask change takes effect
-within a stated bound, and an rx reset no longer lets old symbols into a
-sync (`runs/release_1_2.rst`). The changed design is **not yet signed off**:
+Release 1.2 mends three receiver defects of release 1.1: the frame-end
+queue now holds four frames, a CTRL mask change takes effect within a
+stated bound, and an rx reset no longer lets old symbols into a sync
+(`runs/release_1_2.rst`). Both levels were laid out again from synthesis
+and pass sign-off on the changed design:
 
-- RTL function: the sign-off command's bench, coverage and mutant checks
-  pass at both levels on this RTL (`signoff run ... --only
-  lock,design,bench,coverage,mutants`), each new bench case fails on release
-  1.1 and passes here, `make mutant-proofs` ends in `PROOFS PASS`, and
-  `.ci/run` passed on commit 66f9304, whose RTL and testbench are this
-  commit's.
-- Partition: rebuilt from synthesis on the changed RTL. Its sign-off run
-  fails one check, `electrical`: four load pins of one decoder net reach
-  0.33 ns of slew at SS against the 0.32 ns limit, while setup, hold,
-  routing, LVS and the rest that ran before it was stopped pass. The
-  flow's new buffer stage (`flow/scripts/stream_eco_buffer.tcl`) splits
-  that net; its first two runs, which routed only the changed nets, stopped
-  on the router's DRT-1231. The third routed the whole partition again
-  with no violation in 1 h 33 min, but left the new buffer off the site
-  grid, which the final stage's placement check caught; the stage now
-  legalizes it (checked up to placement), and its full run, the partition's
-  sign-off run on it and the top's runs on its views are the next steps
-  (`runs/release_1_2.rst`, Section 3). The item stands in
-  `signoff/pending`.
-- Top: built on the partition's first views (detailed route with no
-  violation). The sign-off command's checks other than `bench`,
-  `coverage`, `mutants`, `rtl`, `levels`, `goals`, `faults` and `record`
-  pass on it (23 of 23): setup +7.2 ps
-  (SS), hold +14.8 ps (FF), IR drop 1.46%, 0 judged DRC markers. Its full
-  run needs the partition's recorded run, and the top may need a rebuild
-  on the partition's final views.
-- Own checks: the reset X check and the decode latency pass on this RTL;
-  those on the layouts (flat timing, view timing, clock trees, scan flush
-  and the rest) have not been run on the new builds.
+| Run | Commit of the checkout | Verdict |
+|---|---|---|
+| `signoff run signoff/bbrx_stream.toml --record` (`stream_signoff_08`) | 933ad32 | SIGNOFF PASS, 27 checks |
+| `signoff run signoff/bbrx_stream.toml --release` | 933ad32 | SIGNOFF PASS, 28 checks |
+| `signoff run signoff/bbrx_top.toml --record` (`top_signoff_12`) | 933ad32 | SIGNOFF PASS, 29 checks |
+| `signoff run signoff/bbrx_top.toml --release` | 933ad32 | SIGNOFF PASS, 30 checks |
+| `make handoff`, `make check-views` | 933ad32 | PASS, PASS |
+| Own checks | 933ad32 | all 13 PASS |
 
-Release 1.1 (tag `v1.1`) is the last design signed off at both levels. The
-table below gives the specification's targets against the figures of its
-clean run at commit c602ccf (`runs/clean_run_2.rst`, `runs/signoff.csv`),
-not of this commit's RTL. Figures that rest on the SRAM's typical-only
-Liberty are estimates.
+The builds were made in one clone, which followed this branch from commit
+bdc9175 to 933ad32 while the partition's ECO stages were added, step by
+step with the make targets of `make signoff` at eight threads rather than
+by one `make signoff`. Make redoes a stage when its inputs' content
+changes, so each stage's inputs equal those of commit 933ad32, whose build
+inputs are this commit's; the sign-off runs, the hand-off and the own
+checks ran at 933ad32. The partition went from synthesis to views, with
+its buffer stage and a second round of Vt swaps after it
+(`runs/release_1_2.rst`, Section 3), and the top from its floorplan on the
+partition's final views. The table below
+gives the specification's targets against those runs. Figures that rest on
+the SRAM's typical-only Liberty are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -60,24 +47,24 @@ Liberty are estimates.
 | Decode latency, last coded bit to first information bit | <= 28 cycles | 15 cycles (R = 8) | own check `latency` |
 | Realignment skew between streams | 64 symbols | 67 symbols passed | bench `test=skew64` |
 | Elastic buffer at +-300 ppm | no overflow or underflow | none | bench runs |
-| Partition cells (planned) | about 24,000 | 22,887 synthesized, 25,562 placed and routed | `stream_signoff_07` |
-| Top cells of its own (planned) | about 14,000 | 9,392 synthesized, 11,263 placed and routed | `top_signoff_10` |
-| Partition setup, SS with OCV, func / shift | >= 0 ps | +1.9 / +196.1 ps (extracted) | `stream_signoff_07` |
-| Partition hold, FF | >= 0 ps | +6.4 ps | `stream_signoff_07` |
-| Top setup, SS with OCV, func / shift (estimate) | >= 0 ps | +10.0 / +87.6 ps | `top_signoff_10` |
-| Top hold, FF (estimate) | >= 0 ps | +4.7 ps | `top_signoff_10` |
-| Flat timing across the hierarchy, func SS / FF, shift SS / FF | >= 0 ps | +1.9 / +3.2 / +87.6 / +3.2 ps | own check `flat_timing` |
-| Top through the partition's views against flat timing | within 2% of the period per pin group | widest 12.1 ps at SS and 6.2 ps at FF (bound 17.4 ps), every group within | own check `view_timing` |
-| Slew, capacitance | Liberty's limits | none over, both levels | `stream_signoff_07`, `top_signoff_10` |
-| core_clk skew across the hierarchy / insertion from the top pin | 100 ps / 600 ps | 63.6 ps / 487.6 ps at SS | own check `clock_hierarchy` |
-| rx_clk skew / insertion from the partition pin | 80 ps / 350 ps | 2.5 ps / 67.9 ps at SS | own check `clock_hierarchy` |
-| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 37.8 ps / 216.1 ps (SS, extracted; each copy in the top 34.2 / 216.4 ps) | own check `gray_skew` |
-| SLVT share of cells | <= 35% | 10.5% (partition), 0.4% (top) | own checks `slvt_stream`, `slvt_top` |
-| Starting utilization, partition / top logic | 52% / 54% | 51.2% / 53.8% | own checks `floorplan_stream`, `floorplan_top` |
-| Static IR drop, partition / top | 1.0% / 1.5% | 0.21% / 1.46% (fed from the assumed bumps) | `stream_signoff_07`, `top_signoff_10` |
-| DRC, LVS, routing | clean | clean at both levels (0 judged DRC markers, no open or short) | `stream_signoff_07`, `top_signoff_10` |
-| Coverage, lines and branches | >= 90% | 99.2% / 98.9% (partition), 99.3% / 99.0% (top) | `stream_signoff_07`, `top_signoff_10` |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition, with its extra bench), 93.3% / 95% (top) | `stream_signoff_07`, `top_signoff_10` |
+| Partition cells (planned) | about 24,000 | 22,866 synthesized, 25,709 placed and routed | `stream_signoff_08`, own check `slvt_stream` |
+| Top cells of its own (planned) | about 14,000 | 9,404 synthesized, 11,169 placed and routed | `top_signoff_12`, own check `slvt_top` |
+| Partition setup, SS with OCV, func / shift | >= 0 ps | +2.4 / +191.2 ps (extracted) | `stream_signoff_08` |
+| Partition hold, FF | >= 0 ps | +6.3 ps | `stream_signoff_08` |
+| Top setup, SS with OCV, func / shift (estimate) | >= 0 ps | +15.5 / +195.2 ps | `top_signoff_12` |
+| Top hold, FF (estimate) | >= 0 ps | +10.9 ps | `top_signoff_12` |
+| Flat timing across the hierarchy, func SS / FF, shift SS / FF | >= 0 ps | +2.4 / +6.3 / +195.2 / +6.3 ps | own check `flat_timing` |
+| Top through the partition's views against flat timing | within 2% of the period per pin group | widest 11.5 ps at SS and 4.9 ps at FF (bound 17.4 ps), every group within | own check `view_timing` |
+| Slew, capacitance | Liberty's limits | none over, both levels | `stream_signoff_08`, `top_signoff_12` |
+| core_clk skew across the hierarchy / insertion from the top pin | 100 ps / 600 ps | 68.8 ps / 483.4 ps at SS | own check `clock_hierarchy` |
+| rx_clk skew / insertion from the partition pin | 80 ps / 350 ps | 2.4 ps / 67.8 ps at SS | own check `clock_hierarchy` |
+| Gray pointer bit-to-bit skew / delay | 120 ps / 600 ps | 43.3 ps / 232.1 ps (SS, extracted; each copy in the top 37.1 / 228.2 ps) | own check `gray_skew` |
+| SLVT share of cells | <= 35% | 5.2% (partition), 0.5% (top) | own checks `slvt_stream`, `slvt_top` |
+| Starting utilization, partition / top logic | 52% / 54% | 50.9% / 53.9% | own checks `floorplan_stream`, `floorplan_top` |
+| Static IR drop, partition / top | 1.0% / 1.5% | 0.25% / 1.46% (fed from the assumed bumps) | `stream_signoff_08`, `top_signoff_12` |
+| DRC, LVS, routing | clean | clean at both levels (0 judged DRC markers, no open or short) | `stream_signoff_08`, `top_signoff_12` |
+| Coverage, lines and branches | >= 90% | 99.2% / 98.9% (partition), 99.3% / 99.1% (top) | `stream_signoff_08`, `top_signoff_12` |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 95% (partition, with its extra bench), 93.3% / 95% (top) | `stream_signoff_08`, `top_signoff_12` |
 
 Outlines, equal to the locked `die_area_um2` goals: partition 67.392 x
 96.768 um (6,521.4 um2), top 311.040 x 155.520 um (48,373 um2), partitions
@@ -86,12 +73,13 @@ at a 77.760 um pitch with 10.368 um channels, top logic region 70.416 x
 
 ## What is closed and what is open
 
-Closed at release 1.1, with the RTL of that release: the specification and interface (`doc/`), the reference model and
+Closed at release 1.2, with this commit's RTL: the specification and interface (`doc/`), the reference model and
 its cases, the RTL of both levels at full size, the top-level testbench with
 the partition's extra bench (bench, coverage, gate-level simulation and
 mutants pass in both sign-off runs), the constraints by mode with one file
 for the partition's crossings, the flow of both levels from synthesis
-through an ECO stage on the routed database to GDS, scan with its shift
+through its ECO stages on the routed database (Vt swaps, the partition's
+buffer stage and a second round of swaps) to GDS, scan with its shift
 simulation at both levels, the hand-off views of both levels (`make
 handoff`: GDS, LEF, Liberty at SS, TT and FF with on-chip variation,
 netlists with and without physical cells, SPEF, stand-alone SDC by mode)
@@ -100,12 +88,20 @@ the period of flat timing on every pin group, the integration notes
 (`doc/integration.rst`), the full sign-off runs and release runs of both
 levels, every own check, and CI.
 
-Open: the sign-off of both levels on this commit's RTL (Status above).
-`signoff/pending` lists the partition's slew miss.
+Open: nothing in `signoff/pending`. `make signoff` was not run in one
+piece on this commit; its steps were run one by one in one clone (Status
+above), and the full run from an empty build folder is the way to repeat
+the release.
 
 Noticed and not changed: the PHASE handshake with rx_clkN stopped across a
 core reset (specification Section 4.8) is stated from a reading of the RTL;
-no bench case drives it (`runs/coverage.rst`, Section 7.7).
+no bench case drives it (`runs/coverage.rst`, Section 7.7). The bound of
+1,000 core cycles on a CTRL mask change (specification Section 5.1) is
+argued from the decoder's latency, the merge's timeout and the drain of the
+deskew buffer; the bench checks one case of it (`mask_change`), not the
+bound in general. The grid stage's 20% slew margin on global-route
+estimates missed one decoder net, which the buffer stage then mended at the
+cost of a second full detailed route.
 
 ## Known limitations
 
@@ -200,10 +196,11 @@ floorplan checks, clock skew and insertion per level and across the
 hierarchy, flat timing, and the top timed through the partition's views
 against flat timing. Each step's verdict is a line of
 `build/own/summary.txt`. `make signoff-top` runs the top's part alone on a
-partition that it has built. From an empty build folder the partition takes
-two to three and a half hours and the top one to two, most of it in the
-detailed routes, by the machine (`runs/clean_run.rst`,
-`runs/clean_run_2.rst`).
+partition that it has built. From an empty build folder the partition took
+about four hours in release 1.2, two detailed routes of 1 h 44 min and
+1 h 22 min among them (the second is the buffer stage's), and the top
+1 h 07 min from its floorplan (`runs/release_1_2.rst`); earlier releases'
+times are in `runs/clean_run.rst` and `runs/clean_run_2.rst`.
 
 ## Layout
 
