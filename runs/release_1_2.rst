@@ -324,6 +324,8 @@ flat_timing        PASS    func SS +2.4 ps, FF +6.3 ps; shift SS +195.2 ps, FF +
 view_timing        PASS    widest difference 11.5 ps at SS, 4.9 ps at FF (bound 17.4 ps)
 =================  ======  ============================================================
 
-Not run on the new builds or this commit: ``make signoff`` in one piece
-from an empty build folder (its steps were run one by one in the clone),
-and ``.ci/run`` on a commit after 66f9304 on this machine.
+``.ci/run`` passed on a clean clone of commit f5e08c5 with an empty HOME in
+1,736 s, on an otherwise idle machine, above the 20-minute aim.
+
+Not run on the new builds: ``make signoff`` in one piece from an empty
+build folder (its steps were run one by one in the clone).
